@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ===========================================================================
+
+======================
+Design review findings
+======================
+
+1 First review
+==============
+
+The plan was reviewed before design work by reviewers who had no part in
+it. Each finding below was shown with a failing case, and the plan was
+fixed where a fix is given. The table gives the case, the severity, the fix
+and the test or run that covers it.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+DR-01  Parent and child lists in different SRAMs    serious  Each slot keeps its records in its own SRAM, assertion in ``mdet_resid`` (one access a
+       need a read and a write in one cycle at               in two halves; fixed 24-cycle access         cycle), bench run ``workload``
+       every turn boundary                                   pattern (plan, section 3.4)
+DR-02  Later vectors finish first and a batch slot  serious  In-order output buffer; batch slot freed     bench runs ``sizes`` and ``traffic`` based
+       is freed while vectors still need its R               when its in-flight count reaches zero        runs (order and tags)
+DR-03  Slot turnover takes 216 cycles, not 192      serious  Slot free from its level-0 turn; the root    bench run ``workload``
+                                                             enters during that turn                      (``FIGURE cycles_per_vector``)
+DR-04  Alternation about the centre breaks the tie  serious  Every symbol is evaluated and sorted by      bench run ``ties``
+       rule after narrowing                                  (distance, symbol)
+DR-05  Empty pops at QPSK level 5 become parents    minor    Valid bit in every bank entry                bench runs ``modulations``, ``workload``
+DR-06  A malformed header misframes every later     serious  Framing by count, reserved modulation        bench run ``errors``
+       batch                                                 dropped, sticky framing error
+DR-07  Reset does not reach flops behind a closed   serious  Synchronized reset ORed into every gate      bench run ``core_reset``, four-state
+       clock gate                                            enable                                       reset simulation
+DR-08  Core configuration undefined after reset or  serious  Core copy resets; exchange repeats           bench runs ``fabric_reset``,
+       stale after a fabric reset                            continuously                                 ``both_resets``, ``config``
+DR-09  Two batch slots cannot give 32 cycles a      serious  None: the register file holds two batches    bench run ``sizes`` (interval per size)
+       vector for batches under six                          by requirement; interval stated per size
+DR-10  Outline sized on a netlist without scan      serious  Utilization taken after the scan swap        floorplan check in CI
+DR-11  Lane budget omits the enumerator state       serious  Budget counts it; ``LANES`` set by the       cell counts in ``runs/``
+                                                             first synthesis
+DR-12  Reset on every flop costs a quarter of the   serious  Only control state is reset                  gate simulation from random starts
+       cells
+DR-13  SRAM inputs miss hold at FF                  serious  SRAM clock pins on the register tree ahead   hold at FF in the sign-off timing run
+                                                             of their write-stage registers
+DR-14  Wires over an SRAM have only M6 east-west    minor    Crossing wires counted, about 180 a lane     congestion map at global route
+====== ============================================ ======== ============================================ ==========================================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each is entered with
+its outcome on the design as built.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+DR-15  Merging two runs from the centre cannot      serious  Each parent's children are all evaluated     bench run ``ties`` (zero diagonal,
+       order equal distances inside a run, so a              and sorted by (distance, symbol)             saturation and a tie across the 12th place)
+       zero or saturated diagonal keeps the wrong
+       symbols
+DR-16  An asynchronous reset edge reaches           serious  Both edges of each reset synchronized by     bench runs ``core_reset``,
+       ``in_ready`` and synchronous logic at an              plain flops; reset lengths include the       ``fabric_reset``
+       arbitrary time                                        latency
+DR-17  After a core reset in mid-batch a vector     serious  A core reset ends the source's batch, and    bench run ``core_reset`` (resets at every
+       beat is parsed as a header                            the first beat after it is a header          beat position)
+DR-18  A later vector overtakes an earlier one      serious  Output buffer entries reserved at            bench runs ``sizes``, ``backpressure``
+       when its slot turns over sooner                       acceptance and drained in that order
+DR-19  Two residual registers cannot supply a       serious  One residual register per parent, the rest   bench run ``workload`` (last pop of a turn
+       child's residuals when the SRAM is busy               from the record path, whose last record is   popped first at the next)
+       every cycle                                           ready one cycle before the next turn
+====== ============================================ ======== ============================================ ==========================================

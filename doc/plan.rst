@@ -1,0 +1,158 @@
+.. ===========================================================================
+.. plan.rst : Macerata-MDET block specification and plan
+.. ===========================================================================
+
+=============================
+Macerata-MDET block plan
+=============================
+
+1 Design
+========
+
+Macerata-MDET is a K-best detector (K = 12) for 4x4 spatial multiplexing,
+built as one flat ASAP7 hard macro named ``mdet``. Each vector is detected
+over eight real levels by one detector lane. The parameter ``LANES`` (2 to
+4) sets the number of lanes, and each lane finishes one vector every 96
+cycles, so the block accepts one vector every ``96 / LANES`` cycles of the
+983.04 MHz core clock. The ports, formats, registers and reset behaviour are
+specified in the interface specification. This document gives the
+structure, schedule, clocking, floorplan and budgets.
+
+The block is flat because its size and six SRAMs fit one placement run, and
+flat timing then reports the sorter loop of each lane directly.
+
+2 Units
+=======
+
+The table below lists the units in data-flow order. Each is one module.
+
+================ ================== ==========================================
+Unit             Module             Contents
+================ ================== ==========================================
+Input unpacker   ``mdet_unpack``    input register, beat parser, framing,
+                                    batch slots, turn timer, vector dispatch
+R register file  ``mdet_rfile``     R of two batches, one column port a lane
+Detector lane    ``mdet_lane``      slot schedule, vector registers, sorter,
+                                    enumerator, two record paths, two SRAMs
+Survivor sorter  ``mdet_sorter``    three 12-entry sorted banks
+Enumerator       ``mdet_enum``      first-child pipeline, three parent sets
+Record path      ``mdet_resid``     pop queue, SRAM schedule, residual update
+LLR generator    ``mdet_llr``       per-slot bit minima, LLR scale and clip,
+                                    in-order output buffer, output register
+Register block   ``mdet_ahb``       AHB-Lite slave on ``hclk``, exchange with
+                                    the core, configuration and counters
+Wrappers         ``mdet_sram``,     one ``fakeram7_64x256``, one ICG cell,
+                 ``mdet_icg``,      a two-flop synchronizer, a reset
+                 ``mdet_sync``,     synchronizer with test bypass
+                 ``mdet_rst_sync``
+================ ================== ==========================================
+
+3 Lane schedule
+===============
+
+3.1 Turns
+---------
+
+A lane holds two vectors in slots A and B, which take turns of 12 cycles.
+The turn timer (``phase`` 0 to 11 and ``side``) is in the unpacker and is
+shared by every lane, so all lanes are aligned. In each turn the sorter pops
+exactly one survivor a cycle (phases 0 to 11) for the slot whose turn it is,
+at that slot's current level. A vector takes eight of its slot's turns, one
+a level, so a slot turns over every 192 cycles and a lane finishes a vector
+every 96 cycles.
+
+A slot is free for a new vector when its vector register is empty and it
+holds no vector or its vector is at level 0. The unpacker loads a vector
+into the free slot whose level-7 turn comes first (the current side while
+the phase is 9 or less, else the other side), the lower lane on a tie. The
+root of the new vector enters the first-child pipeline in the first cycle
+of phases 1 to 11 of a turn of its slot in which the slot is free, and the
+vector pops level 7 in the next turn of its slot. The output order does not
+depend on this choice, because the output buffer drains in acceptance
+order.
+
+3.2 Survivor sorter
+-------------------
+
+Each bank holds up to 12 entries sorted by the 20-bit key (distance, parent
+index), with a valid bit. The popping bank pops entry 0 every cycle and
+inserts, in the same cycle, the popped parent's next child from the
+popping parent set. The insertion compares the new key with every entry in
+parallel, and entries move by one place at most. This pop-to-pop loop is the
+block's critical loop. It holds no multiplier and no SRAM access, and it has
+no timing exception.
+
+Each first child that the first-child pipeline delivers enters the loading
+bank of its slot by the same sorted insertion. Three banks are needed: one
+pops, the other slot's next list waits (and still receives its last
+arrivals), and the popping slot's next list loads. At each turn start the
+loading bank of the slot whose turn begins becomes the popping bank, and the
+bank that has just popped is cleared and becomes that slot's loading bank.
+A popped entry whose valid bit is low is an empty pop. It produces no
+record, no child and no candidate.
+
+3.3 Enumerator
+--------------
+
+Three parent sets rotate with the three banks. A set entry belongs to one
+parent and holds its children sorted by (distance, symbol), up to eight of
+(16-bit distance, 3-bit symbol), the number still unpopped, and the
+parent's residual for the level below its children (``e2``). When a parent
+is popped its first remaining child becomes the survivor, and its next one
+is inserted into the bank.
+
+The first-child pipeline takes one new parent a cycle: each survivor popped
+at levels 7 to 1, and the root of a new vector. For a popped survivor it
+first forms the residual of the survivor's own level, ``e1 = e2[p] -
+R[l-1][l] * v``, then the metric of every symbol of level ``l - 1`` from
+the shared terms ``z*z``, ``z*R`` and ``R*R`` (interface specification,
+section 6.2), adds and saturates the distances, and sorts the eight
+children with a sorting network. It writes the sorted list into the entry
+of the loading set whose index is the survivor's pop index, and inserts the
+first child into the loading bank. Its latency is below 12 cycles, so the
+last survivor of a turn has its list before its slot's next turn.
+
+3.4 Records and SRAMs
+---------------------
+
+Each slot has its own SRAM and record path, because the two slots' accesses
+overlap in time. A record holds the path symbols (3 bits a level, bits
+23:0) and the residuals ``z[0]`` to ``z[6]`` (18 bits each, bits 149:24).
+The distance is carried by the pop, not the record. Parents and children
+lie in the two halves of the SRAM, which swap at every level.
+
+One level of one vector needs 12 parent reads and 12 child writes, which
+share the slot's SRAM over 24 cycles. The record path queues the pops and
+uses a fixed pattern of accesses, counted in cycles from the slot's turn
+start ``T``:
+
+============== ========================================================
+Access         Cycles after T
+============== ========================================================
+Reads, pop c   1, 2, 3, 5, 7, 9, 11, 13, 15, 17, 19, 20
+Writes, pop c  4, 6, 8, 10, 12, 14, 16, 18, 21, 22, 23, 24
+============== ========================================================
+
+Read data is registered next to the SRAM, the residuals are updated in the
+next cycle, and the new record is ready three cycles after its read, so
+every write follows its read by three or more cycles and at most three
+records wait. The last record is ready at T + 23, one cycle before the
+slot's next turn, whose first pop may need that survivor's ``e2``. The
+first read of the next turn is at T + 25, after the last write, so a read
+never meets a write of the same record. At level 7 the parent record is the
+root, taken from the slot's vector register instead of the SRAM, and at
+level 0 nothing is written: each updated record is a final candidate, sent
+with its distance to the LLR generator in pop order.
+
+3.5 LLR generator
+-----------------
+
+Candidates arrive in pop order, which is increasing (distance, parent,
+symbol). The least distance for a bit value is therefore the distance of
+the first candidate that has it. Each slot's accumulator keeps the first
+candidate's distance and bits, and for each bit the distance of the first
+later candidate whose bit differs. When the last candidate of a vector has
+arrived, the LLRs are computed with the core's copy of ``LLR_CFG``, one
+vector a cycle with the lower accumulator first, and written into the
+vector's output-buffer entry. The buffer has ``2 * LANES + 2`` entries,
+reserved in acceptance order by the unpacker, which also writes the tag.
