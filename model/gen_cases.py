@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench input and expected-output files
+# ============================================================================
+"""Writes tests/cases/NAME.in.hex and NAME.exp.hex from the reference model.
+
+Each line of NAME.in.hex is 33 hex digits: a kind nibble, then a 128-bit
+beat. Kinds 0 to 3 are beats (header, R, vector, dropped beat); kind 8 is
+an idle gap whose length in cycles is the beat's low 32 bits; kind 9 asks
+the testbench to wait for every expected output and then reset the core;
+kind 15 ends the file. NAME.exp.hex holds one 160-bit output beat for each
+kind-2 line, in order. traffic.alt.hex holds the outputs of traffic under
+the alternate configuration SCALE = ALT_SCALE, CLIP = ALT_CLIP.
+
+Usage: gen_cases.py [OUTPUT_FOLDER]
+"""
+
+import os
+import random
+import sys
+
+import mdet_model as model
+
+ALT_SCALE = 0x15
+ALT_CLIP  = 0x0B
+
+KIND_GAP   = 8
+KIND_RESET = 9
+KIND_END   = 15
+
+
+# ----------------------------------------------------------------------------
+# Batches
+# ----------------------------------------------------------------------------
+
+def automatic_gain(r_float_rows, mod):
+    """Largest gain that keeps every noiseless y within 6000 LSBs."""
+    worst = max(sum(abs(value) for value in row) for row in r_float_rows)
+    return 6000.0 / (worst * (model.LEVEL_SIZE[mod] - 1))
+
+
+def random_r(rng, mod):
+    r = model.channel_r(rng, mod)
+    size = model.LEVEL_SIZE[mod]
+    rows = [[abs(r[i][j]) for j in range(8)] for i in range(8)]
+    gain = min(4.0, automatic_gain(rows, mod))
+    for i in range(8):
+        for j in range(i, 8):
+            r[i][j] = model.saturate(round(r[i][j] * gain), model.R_BITS)
+    return r
+
+
+def batch(rng, count, mod, r=None, vectors=None, sigma=0.1, filler=False):
+    if r is None:
+        r = random_r(rng, mod)
+    header_filler = rng.getrandbits(122) if filler else 0
+    r_filler = rng.getrandbits(8) if filler else 0
+    beats = [model.header_beat(count, mod, header_filler)]
+    beats += model.r_beats(r, model.reciprocals(r), r_filler)
+    for index in range(count):
+        if vectors is not None:
+            y = vectors[index]
+        else:
+            y, _ = model.receive(rng, r, mod, sigma)
+        beats.append(model.vector_beat(y, rng.getrandbits(16)))
+    return beats
+
+
+# ----------------------------------------------------------------------------
+# Directed tie and saturation batches
+# ----------------------------------------------------------------------------
+
+def zero_diagonal_batch(rng, mod):
+    """R[6][6] and R[2][2] zero: every child of a parent ties there."""
+    r = random_r(rng, mod)
+    r[6][6] = 0
+    r[2][2] = 0
+    return batch(rng, 6, mod, r=r)
+
+
+def small_diagonal_batch(rng, mod):
+    """Diagonals of 12 to 40 LSBs: distances tie after narrowing."""
+    r = [[0] * 8 for _ in range(8)]
+    for i in range(8):
+        r[i][i] = rng.randrange(12, 41)
+        for j in range(i + 1, 8):
+            r[i][j] = rng.randrange(-30, 31)
+    vectors = []
+    for _ in range(6):
+        vectors.append([rng.randrange(-300, 301) for _ in range(8)])
+    return batch(rng, 6, mod, r=r, vectors=vectors)
+
+
+def midpoint_batch(rng, mod):
+    """Residuals exactly halfway between two symbols at several levels."""
+    r = [[0] * 8 for _ in range(8)]
+    for i in range(8):
+        r[i][i] = 512
+        for j in range(i + 1, 8):
+            r[i][j] = rng.choice([0, 0, 256, -256])
+    vectors = []
+    for _ in range(6):
+        vectors.append([512 * rng.choice([-6, -4, -2, 0, 2, 4, 6]) for _ in range(8)])
+    return batch(rng, 6, mod, r=r, vectors=vectors)
+
+
+def cutoff_tie_batch(rng):
+    """64-QAM: a parent's tied children straddle the 12th place at level 6.
+
+    R[6][6] = 0 makes all children of a parent equal at level 6. Parent 0
+    fills eight places and parent 1 competes for four, and level 5 then
+    favours parent 1's subtree, so the kept symbols decide the LLRs.
+    """
+    r = [[0] * 8 for _ in range(8)]
+    r[7][7] = 400
+    r[5][7] = 1000
+    r[5][5] = 100
+    for level in range(5):
+        r[level][level] = 300
+    vectors = []
+    for _ in range(4):
+        y = [0] * 8
+        y[7] = -2700 + rng.randrange(-40, 41)
+        y[5] = -5000 + rng.randrange(-30, 31)
+        for level in range(5):
+            y[level] = rng.choice([0, 0, rng.randrange(-200, 201)])
+        vectors.append(y)
+    return batch(rng, 4, 2, r=r, vectors=vectors)
+
+
+def saturated_batch(rng, mod):
+    """Large receive values on small R: distances saturate at 65535."""
+    r = [[0] * 8 for _ in range(8)]
+    for i in range(8):
+        r[i][i] = rng.randrange(1, 20)
+        for j in range(i + 1, 8):
+            r[i][j] = rng.randrange(-10, 11)
+    vectors = []
+    for _ in range(6):
+        vectors.append([rng.choice([-8192, 8191, rng.randrange(-8192, 8192)]) for _ in range(8)])
+    return batch(rng, 6, mod, r=r, vectors=vectors)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def workload(rng):
+    beats = []
+    for mod in [2, 0, 1, 2, 1, 0, 2, 2, 1]:
+        beats += batch(rng, 12, mod)
+    return [("beats", beats)]
+
+
+def sizes(rng):
+    beats = []
+    for size in [1, 4, 6, 12, 1, 12, 4, 6, 1, 1, 4]:
+        beats += batch(rng, size, rng.randrange(3), filler=True)
+    return [("beats", beats)]
+
+
+def ties(rng):
+    beats = []
+    for mod in [2, 1, 0]:
+        beats += zero_diagonal_batch(rng, mod)
+        beats += small_diagonal_batch(rng, mod)
+        beats += midpoint_batch(rng, mod)
+        beats += saturated_batch(rng, mod)
+    beats += cutoff_tie_batch(rng)
+    return [("beats", beats)]
+
+
+def modulations(rng):
+    beats = []
+    for mod in [0, 1, 0, 1, 0, 1]:
+        beats += batch(rng, rng.randrange(6, 13), mod, sigma=0.25)
+    return [("beats", beats)]
+
+
+def errors(rng):
+    steps = []
+    steps.append(("beats", batch(rng, 3, 2)))
+    reserved = batch(rng, 4, 1)
+    reserved[0] = model.header_beat(4, model.MOD_RESERVED)
+    steps.append(("beats", reserved))
+    steps.append(("beats", batch(rng, 2, 0)))
+    steps.append(("beats", [model.header_beat(13, 2)] + batch(rng, 3, 1)))
+    steps.append(("reset", None))
+    steps.append(("beats", batch(rng, 5, 2)))
+    steps.append(("beats", [model.header_beat(0, 0)] + batch(rng, 2, 2)))
+    steps.append(("reset", None))
+    steps.append(("beats", batch(rng, 4, 1)))
+    return steps
+
+
+def traffic(rng):
+    beats = []
+    for _ in range(12):
+        beats += batch(rng, rng.randrange(1, 13), rng.randrange(3))
+    return [("beats", beats)]
+
+
+CASES = {
+    "workload":    workload,
+    "sizes":       sizes,
+    "ties":        ties,
+    "modulations": modulations,
+    "errors":      errors,
+    "traffic":     traffic,
+}
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+def expand(steps, scale, clip):
+    stream = model.Stream(scale, clip)
+    lines = []
+    outputs = []
+    for step, beats in steps:
+        if step == "reset":
+            lines.append((KIND_RESET, 0))
+            stream.reset()
+            continue
+        for beat in beats:
+            kind, output = stream.beat(beat)
+            lines.append((kind, beat))
+            if output is not None:
+                outputs.append(output)
+    lines.append((KIND_END, 0))
+    return lines, outputs
+
+
+def write(path, title, rows, digits):
+    with open(path, "w") as handle:
+        handle.write("// %s, generated by model/gen_cases.py; do not edit\n" % title)
+        for row in rows:
+            handle.write("%0*x\n" % (digits, row))
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
+    os.makedirs(folder, exist_ok=True)
+    for seed, name in enumerate(sorted(CASES)):
+        steps = CASES[name](random.Random(1000 + seed))
+        lines, outputs = expand(steps, model.SCALE_RESET, model.CLIP_RESET)
+        write(os.path.join(folder, name + ".in.hex"), name + " input beats",
+              [(kind << 128) | beat for kind, beat in lines], 33)
+        write(os.path.join(folder, name + ".exp.hex"), name + " expected outputs",
+              outputs, 40)
+        if name == "traffic":
+            _, alternate = expand(steps, ALT_SCALE, ALT_CLIP)
+            write(os.path.join(folder, name + ".alt.hex"),
+                  name + " expected outputs, SCALE 0x%02x CLIP 0x%02x" % (ALT_SCALE, ALT_CLIP),
+                  alternate, 40)
+        print("%-12s %4d lines %4d outputs" % (name, len(lines), len(outputs)))
+
+
+if __name__ == "__main__":
+    main()
