@@ -1,0 +1,34 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence tool commands
+# ============================================================================
+
+THREADS      ?= 8
+SYNTH        := gatesyn
+PNR          := laypnr -threads $(THREADS) -no_splash -exit
+VIEWER       := openroad -no_splash -exit
+
+# Synthesis
+# $(call synthesize,FOLDER,LANES,FILES)
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+
+# Layout stage
+# $(call layout,FOLDER,SCRIPT,LOG,VARIABLES)
+layout = env BLOCK=$(BLOCK) BUILD_DIR=$(1) $(4) $(PNR) -log $(3) $(2) > /dev/null 2>&1 \
+         || { tail -20 $(3); exit 1; }; scripts/check_log.sh $(3)
+
+# Floorplan check
+# $(call check_floorplan,DEF,SETTINGS)
+check_floorplan = env BLOCK=$(BLOCK) CHECK_DEF=$(1) CHECK_SETTINGS=$(2) \
+                  $(VIEWER) scripts/check_floorplan.tcl
+
+# Equivalence
+# $(call equivalence,FOLDER,STAGE,SYNTH_FOLDER)
+equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(BLOCK) $(THREADS) $(LANES) $(RTL)
+
+.PHONY: eqcheck
+eqcheck: equivalence
+
+# Layout picture
+# $(call picture,DEF,PNG)
+picture = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+          $(VIEWER) scripts/picture.tcl > /dev/null 2>&1
