@@ -1,0 +1,27 @@
+# ============================================================================
+# mdet_shift.sdc : scan shift mode constraints of mdet
+# ============================================================================
+
+# Clocks
+set clk_period  10000.00
+set hclk_period 10000.00
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+# Mode
+# Scan shift holds every scan flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode takes rst_n and hresetn past their synchronizers, as the tester drives them.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/mdet_shared.sdc
+
+# Scan ports
+set_input_delay  {*}$core_edge   -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$core_edge   -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$fabric_edge -max 5000 [get_ports {scan_in[3]}]
+set_input_delay  {*}$fabric_edge -min 0    [get_ports {scan_in[3]}]
+set_output_delay {*}$core_edge   -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_edge   -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$fabric_edge -max 5000 [get_ports {scan_out[3]}]
+set_output_delay {*}$fabric_edge -min 0    [get_ports {scan_out[3]}]

@@ -1,0 +1,428 @@
+# ============================================================================
+# check_floorplan.tcl : placed layout held to the floorplan and scan targets
+# ============================================================================
+
+source $::env(CHECK_SETTINGS)
+
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/$sram_master.lef
+read_def $::env(CHECK_DEF)
+
+set block    [ord::get_db_block]
+set tech     [[ord::get_db] getTech]
+set failures 0
+
+proc verdict {ok what} {
+    global failures
+    if {$ok} {
+        puts "PASS $what"
+    } else {
+        puts "FAIL $what"
+        incr failures
+    }
+}
+
+proc um {dbu} {
+    return [expr {$dbu / 1000.0}]
+}
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area   [expr {$core_width * $core_height}]
+set ratio       [expr {$core_height / $core_width}]
+verdict [expr {abs($ratio - $height_over_width) <= 0.03 * $height_over_width}] \
+    [format "core %.2f x %.2f um, height over width %.3f (target %.2f, long edge west)" \
+        $core_width $core_height $ratio $height_over_width]
+
+set cell_area 0.0
+set sram_area 0.0
+set srams     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq $sram_master} {
+        set sram_area [expr {$sram_area + $area}]
+        lappend srams $inst
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}
+              && ![string match TAPCELL* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $sram_area) / $core_area}]
+verdict [expr {abs($utilization - $start_utilization) <= 0.04}] \
+    [format "utilization %.1f %% of cells and SRAMs (start target %.0f %%, within 4 points after repair)" \
+        [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+
+set lanes {}
+foreach inst $srams {
+    if {[regexp $lane_pattern [$inst getName] -> lane]} {
+        dict lappend lanes $lane $inst
+    } else {
+        verdict 0 "SRAM [$inst getName] has a lane number"
+    }
+}
+verdict [expr {[llength $srams] == 2 * [dict size $lanes] && [dict size $lanes] > 0}] \
+    "[llength $srams] SRAMs, two for each of [dict size $lanes] lanes"
+
+set previous_y -1
+foreach lane [lsort -integer [dict keys $lanes]] {
+    set pair [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [dict get $lanes $lane]]
+    if {[llength $pair] != 2} {
+        verdict 0 "lane $lane has two SRAMs"
+        continue
+    }
+    lassign $pair west east
+    lassign [$west getLocation] west_x west_y
+    lassign [$east getLocation] east_x east_y
+    set east_box [$east getBBox]
+    verdict [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}] \
+        "lane $lane SRAM orientations [$west getOrient] and [$east getOrient] (MY west, R0 east: pins face each other)"
+    verdict [expr {$west_x < $east_x && [$core xMax] - [$east_box xMax] < [$block getDefUnits]}] \
+        "lane $lane east SRAM flush with the core's east edge, west SRAM west of it"
+    verdict [expr {$west_y > $previous_y}] "lane $lane SRAMs north of the lanes below"
+    set previous_y $west_y
+    foreach inst $pair {
+        lassign [$inst getLocation] x y
+        verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}
+                       && $y % 48 == 0 && $x % 1 == 0}] \
+            "SRAM [$inst getName] fixed, on the manufacturing grid and on the M4 track pitch"
+    }
+}
+
+# Keep-out
+# No standard cell may stand within the halo of an SRAM.
+set halo [expr {int($sram_halo * 1000) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach sram $srams {
+        set keep [$sram getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+            && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            incr intruders
+        }
+    }
+}
+verdict [expr {$intruders == 0}] "$intruders standard cells inside the $sram_halo um keep-out of an SRAM"
+
+# Rows
+# A row piece under the tap distance beside a macro gets no tap.
+set short 0
+foreach row [$block getRows] {
+    if {[um [[$row getBBox] dx]] < $short_row} {
+        incr short
+    }
+}
+verdict [expr {$short == 0}] "$short rows shorter than $short_row um"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc pin_box {bterm} {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            return $box
+        }
+    }
+    return NULL
+}
+
+proc ports_of {base} {
+    global block
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(.*?)(\[[0-9]+\])?$} [$bterm getName] -> name] && $name eq $base} {
+            lappend found [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc check_edge {edge bases layers} {
+    global block die
+    set names {}
+    foreach base $bases {
+        lappend names {*}[ports_of $base]
+    }
+    set wrong    {}
+    set previous -1
+    set order_ok 1
+    foreach name $names {
+        set box [pin_box [$block findBTerm $name]]
+        if {$box eq "NULL"} {
+            lappend wrong $name
+            continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$edge eq "west"} {
+            set on_edge  [expr {[$box xMin] == [$die xMin]}]
+            set position [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set on_edge  [expr {[$box yMax] == [$die yMax]}]
+            set position [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {!$on_edge || $layer ni $layers} {
+            lappend wrong $name
+        }
+        if {$position <= $previous} {
+            set order_ok 0
+        }
+        set previous $position
+    }
+    verdict [expr {[llength $names] > 0 && ![llength $wrong]}] \
+        "[llength $names] pins on the $edge edge on [join $layers {, }][expr {[llength $wrong] ? ", not so: [lrange $wrong 0 4]" : ""}]"
+    verdict $order_ok "$edge edge pins in order [join $bases {, }]"
+    return $names
+}
+
+set placed [concat \
+    [check_edge west {in_data in_valid in_ready out_data out_valid out_ready} $west_layers] \
+    [check_edge north {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata
+                       ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata hclk hresetn clk rst_n
+                       scan_en test_mode scan_in scan_out} $north_layers]]
+set stray {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+        lappend stray [$bterm getName]
+    }
+}
+verdict [expr {![llength $stray]}] "no signal pins on the east or south edge or elsewhere [lrange $stray 0 4]"
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+lassign [split $signal_layers -] low_layer high_layer
+set top_signal [[$tech findLayer $high_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+}
+verdict [expr {$high_layer eq "M7" && ![llength $high]}] "signal routing on $signal_layers, none above [lrange $high 0 4]"
+
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN RING}} {
+                dict set supply_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+}
+set supply_layers [lsort [dict keys $supply_layers]]
+verdict [expr {$supply_layers eq {M1 M2 M5 M6 M8 M9}}] "power straps and rails on [join $supply_layers {, }] (M1, M2, M5, M6, M8, M9)"
+
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                dict set supply_pins [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+}
+verdict [expr {[lsort [dict keys $supply_pins]] eq {M8 M9}}] "supply pins on [join [lsort [dict keys $supply_pins]] {, }] (M8, M9)"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock port of a flop, through clock gates, buffers and inverters.
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set next NULL
+        foreach pin {CLK A} {
+            if {[$cell findITerm $pin] ne "NULL"} {
+                set next [[$cell findITerm $pin] getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The cell that drives a scan input, through buffers and inverters.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set cell [$driver getInst]
+        if {[string match SDFH* [[$cell getMaster] getName]]} {
+            return [list flop $cell]
+        }
+        if {![regexp {^(BUFx|INVx|HB[0-9])} [[$cell getMaster] getName]]} {
+            return {}
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return {}
+}
+
+set scan_flops {}
+set next       {}
+set heads      {}
+set plain      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+        lappend scan_flops $inst
+        set source [scan_source [$inst findITerm SI]]
+        lassign $source kind from
+        if {$kind eq "flop"} {
+            dict set next [$from getName] $inst
+        } elseif {$kind eq "port"} {
+            dict set heads $from $inst
+        } else {
+            verdict 0 "scan input of [$inst getName] comes from a flop or scan_in"
+        }
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL"} {
+            verdict 0 "scan enable of [$inst getName] is connected"
+        }
+    } elseif {[$master isSequential] && [$inst findITerm D] ne "NULL" && ![$master isBlock]} {
+        incr plain
+    }
+}
+verdict [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $plain plain flops (the reset synchronizers)"
+verdict [expr {$plain == 2 * [llength $reset_ports]}] "plain flops are two for each reset port"
+
+set chains [concat $clk_chains $hclk_chains]
+set seen 0
+foreach chain $chains {
+    set clock [expr {$chain in $clk_chains ? "clk" : "hclk"}]
+    set port  "scan_in\[$chain\]"
+    if {![dict exists $heads $port]} {
+        verdict 0 "chain $chain starts at $port"
+        continue
+    }
+    set inst   [dict get $heads $port]
+    set length 0
+    set mixed  0
+    set last   $inst
+    while {$inst ne ""} {
+        incr length
+        if {[clock_of $inst] ne $clock} {
+            incr mixed
+        }
+        set last $inst
+        set inst [expr {[dict exists $next [$inst getName]] ? [dict get $next [$inst getName]] : ""}]
+        if {$length > [llength $scan_flops]} {
+            break
+        }
+    }
+    incr seen $length
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set ends_out [expr {$out_net ne "NULL" && [driver_of $out_net] ne "NULL"
+                        && [[driver_of $out_net] getInst] eq $last}]
+    if {!$ends_out && $out_net ne "NULL" && [driver_of $out_net] ne "NULL"} {
+        set buffer [[driver_of $out_net] getInst]
+        while {[regexp {^(BUFx|INVx|HB[0-9])} [[$buffer getMaster] getName]]} {
+            set buffer [[driver_of [[$buffer findITerm A] getNet]] getInst]
+        }
+        set ends_out [expr {$buffer eq $last}]
+    }
+    verdict [expr {$mixed == 0}] "chain $chain: $length flops, all on $clock"
+    verdict $ends_out "chain $chain ends at scan_out\[$chain\]"
+
+    # The last flop may not be a synchronizer's first stage: no flop of the
+    # other clock may reach it through a few levels of logic.
+    set first 0
+    set nets  [list [[$last findITerm D] getNet]]
+    for {set level 0} {$level < 5 && [llength $nets]} {incr level} {
+        set following {}
+        foreach net $nets {
+            if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
+                continue
+            }
+            set source [[driver_of $net] getInst]
+            if {[$source findITerm CLK] ne "NULL" && [[$source getMaster] isSequential]} {
+                if {[clock_of $source] ne $clock} {
+                    set first 1
+                }
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend following [$iterm getNet]
+                }
+            }
+        }
+        set nets $following
+    }
+    verdict [expr {!$first}] "chain $chain does not end on a synchronizer's first stage"
+}
+verdict [expr {$seen == [llength $scan_flops]}] "$seen of [llength $scan_flops] scan flops lie on the [llength $chains] chains"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL: $failures items"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
+exit 0
