@@ -58,8 +58,10 @@ Port                Dir    Width Function
 =================== ====== ===== ==========================================
 
 Every input is registered in its first stage, and every output is driven
-from a register, except ``in_ready``, which is also forced low while the
-core is in reset. ``scan_out`` is driven low until the chains are stitched.
+from a register, except ``in_ready`` and ``out_valid``, which are the AND of
+a register and the core's reset register, so that both are low in every
+cycle in which the core is in reset. ``scan_out`` is driven low until the
+chains are stitched.
 
 Both streams follow the valid/ready rule: a beat transfers on a rising edge
 of ``clk`` where valid and ready are both high. Once valid is high, the
@@ -225,8 +227,11 @@ and ``D1`` the least with the bit 1::
 
 When no candidate has the bit at 1 the LLR is ``+CLIP``, and when none has
 it at 0 it is ``-CLIP``. A positive LLR favours bit 0. SCALE and CLIP come
-from the register ``LLR_CFG`` as the core held it when the vector's last
-candidate was popped. Every vector uses exactly one configuration.
+from the core's copy of ``LLR_CFG`` in the cycle in which the vector's LLRs
+are computed, after its last candidate. Every vector uses exactly one
+configuration. Vectors that finish together are computed one a cycle, so a
+change of the core's copy may fall between them, and the outputs before and
+after a change need not be split in output order.
 
 7 Batches and framing
 =====================
@@ -260,11 +265,23 @@ the block then detects at most the next illegal count.
 Output beats leave in the order in which their vectors were accepted,
 whichever lane finishes first. Each accepted vector reserves its
 output-buffer entry at acceptance, so the buffer never overflows while
-``out_ready`` is low. With ``out_ready`` held high and batches of 6 to 12
-vectors offered back to back, one vector is accepted every ``96 / LANES``
-cycles. Shorter batches are limited by the two batch slots, since a slot is
-held from its header to the end of its last vector. Section 5 of the plan
-gives the interval for each batch size as measured by the testbench.
+``out_ready`` is low. The buffer has ``2 * LANES + 2`` entries.
+
+With ``out_ready`` held high and full batches offered back to back, one
+vector is accepted every ``96 / LANES`` cycles. Short batches are limited by
+the two batch slots, since a slot is held from its header to the end of its
+last vector's level-0 turn. The table below gives the mean interval between
+vectors for batches of one size offered back to back, as measured by the
+testbench run ``sizes`` at ``LANES`` = 2.
+
+========== =========================
+Batch size Cycles a vector
+========== =========================
+1          108
+4          48
+6          48
+12         48
+========== =========================
 
 9 Registers
 ===========
@@ -313,7 +330,10 @@ the snapshot registers are read-only.
 ``rst_n`` is synchronized in the core clock on both edges, so the core
 enters reset two ``clk`` cycles after ``rst_n`` falls and leaves it two
 cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 4
-``clk`` cycles, with ``clk`` running. A core reset alone:
+``clk`` cycles and at least 4 ``hclk`` cycles (10 ns), with both clocks
+running. The second bound lets the register block finish reading a
+snapshot that the core loaded just before the reset, before the core loads
+the next one. A core reset alone:
 
 - drops ``in_ready`` and ``out_valid`` while the core is in reset;
 - empties the lanes, the output buffer and both batch slots, so every
@@ -321,8 +341,10 @@ cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 4
 - returns the unpacker to expecting a header and clears the framing error;
 - clears ``VECTORS``, ``BATCHES`` and ``MOD_ERRORS`` in the core;
 - returns the core's copy of ``LLR_CFG`` to its reset value until the next
-  exchange (at most 30 ``clk`` cycles after the reset ends), which is long
-  before any vector accepted after the reset can finish.
+  exchange (at most 60 ``clk`` cycles after the reset ends, with ``hclk``
+  running and the register block out of reset), which is long before any
+  vector accepted after the reset can finish. ``CFG_SYNCED`` is not
+  cleared, because no vector can be computed in that window.
 
 ``in_ready`` is high in the first cycle after the core leaves reset, and a
 header offered then is accepted.
@@ -336,17 +358,19 @@ register block leaves reset two ``hclk`` cycles after ``hresetn`` rises.
 running. A fabric reset alone returns every register to its reset value and
 restarts the exchange. The core keeps detecting, and switches to the reset
 value of ``LLR_CFG`` at the end of the next exchange. ``ahb_hreadyout`` is
-high during reset. An access whose address phase falls in the two cycles
-after ``hresetn`` rises gets wait states until the register block leaves
-reset, and then completes.
+high while ``hresetn`` is low. An access whose address phase falls in the
+two cycles after ``hresetn`` rises gets wait states until the register block
+leaves reset, and then completes.
 
 10.3 Both resets
 ----------------
 
 Both resets together, in any order or overlap, give the state of both
-resets alone. Neither reset needs the other clock to run, and neither has a
-minimum length in the other clock, because each side of the exchange starts
-again from its own reset state.
+resets alone. The exchange carries data only while its request is held, and
+the registers that hold the exchanged configuration and snapshot have no
+reset, so a reset of either side at any cycle of an exchange leaves the
+other side with a complete old or new value, never a mixture. The exchange
+needs both clocks running.
 
 10.4 Test mode
 --------------

@@ -71,6 +71,11 @@ vector pops level 7 in the next turn of its slot. The output order does not
 depend on this choice, because the output buffer drains in acceptance
 order.
 
+A slot copies its vector's modulation from the batch slot when the root
+issues, and each record path latches the R column of its level at its turn
+start and keeps it for the 24 cycles of its accesses, so a batch slot can be
+freed, and refilled, at the end of its last vector's level-0 turn.
+
 3.2 Survivor sorter
 -------------------
 

@@ -1447,16 +1447,19 @@ module mdet_tb;
       report_error("too few outputs to measure the interval");
       return;
     end
-    first    = outputs_checked / 4;
-    last     = (3 * outputs_checked) / 4;
-    interval = cycles_per_vector(output_step[first], output_step[last], last - first);
-    $display("FIGURE cycles_per_vector %0.2f", interval);
-    $display("FIGURE steady_from_ns %0.1f", output_time[first]);
-    $display("FIGURE steady_to_ns %0.1f", output_time[last]);
     if (!params_known) begin
       report_error("PARAMS was not read, so LANES and the interval limit are unknown");
       return;
     end
+
+    // Outputs come in bursts, one from each lane slot in turn, so the window
+    // spans a whole number of 2 * LANES outputs to avoid a burst bias.
+    first    = outputs_checked / 4;
+    last     = first + ((outputs_checked / 2) / (2 * lanes)) * (2 * lanes);
+    interval = cycles_per_vector(output_step[first], output_step[last], last - first);
+    $display("FIGURE cycles_per_vector %0.2f", interval);
+    $display("FIGURE steady_from_ns %0.1f", output_time[first]);
+    $display("FIGURE steady_to_ns %0.1f", output_time[last]);
     $display("FIGURE lanes %0d", lanes);
     if (interval > interval_limit())
       report_error($sformatf("steady output interval is %0.2f cycles, above 96 / %0d", interval, lanes));
