@@ -69,3 +69,33 @@ DR-19  Two residual registers cannot supply a       serious  One residual regist
        child's residuals when the SRAM is busy               from the record path, whose last record is   popped first at the next)
        every cycle                                           ready one cycle before the next turn
 ====== ============================================ ======== ============================================ ==========================================
+
+3 Review of the changed plan
+============================
+
+The changes made after the second review (full child evaluation, one record
+path and SRAM for each slot, the fixed access pattern, the in-order output
+buffer and the first-candidate LLR method) were reviewed again by a reviewer
+who had no part in them and read only the requirements, the plan and the
+interface specification. The findings and their outcome follow.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+DR-20  A configuration change lands between the     serious  The specification takes the configuration    bench run ``config`` (every output equals
+       last pop and the LLR computation, so the              at the LLR computation and states that       one of the two expected sets)
+       plan and the specification disagree                   vectors finishing together may straddle it
+DR-21  A batch slot is refilled before the LLRs of  serious  The slot copies the modulation at root       bench runs ``workload`` and ``sizes``
+       its last vector use its modulation                    issue and passes it with each candidate      (mixed modulations back to back)
+DR-22  A reset of one side in the middle of an      serious  Exchanged data registers have no reset and   bench run ``both_resets`` (resets swept
+       exchange leaves the other side with a                 load only on a full handshake; the core      over an exchange), unit bench of the
+       mixed configuration or snapshot                       reset lasts at least 10 ns                   register block (30 and 12 offsets)
+DR-23  The size estimate is about twice the         serious  ``LANES`` = 2 after the first synthesis      cell counts in ``runs/``
+       required 50,000 cells                                 (93,706 cells, nearest to 50,000)
+DR-24  One R column port a lane cannot serve both   minor    Each record path latches its column at its   bench run ``workload``
+       record paths and the enumerator at once               turn start for its 24 cycles
+DR-25  At ``LANES`` = 4 batches of 6 or 7 vectors   minor    None at ``LANES`` = 2, where batches of 4 or bench run ``sizes`` (interval per size)
+       miss 96 / ``LANES``                                   more reach 48 cycles; stated per size
+DR-26  ``ahb_hreadyout`` is high in reset but a     minor    High only while ``hresetn`` is low; an       bench run ``fabric_reset``
+       transfer in the reset tail needs a wait               access in the tail gets wait states
+====== ============================================ ======== ============================================ ==========================================
