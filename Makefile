@@ -3,7 +3,7 @@
 # ============================================================================
 
 BLOCK     := mdet
-LANES     ?= 3
+LANES     ?= 2
 BUILD     := build/$(BLOCK)
 SCRATCH   := build/flow
 RTL       := $(sort $(wildcard rtl/*.v))
@@ -71,10 +71,18 @@ $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	    || { cat $(BUILD)/reports/4_place_vt_share.rpt; exit 1; }
 	$(call picture,$(BUILD)/4_place.def,$(CURDIR)/$(BUILD)/4_place.png)
 
+$(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_LIB) $(SDC)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
+	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/5_cts.log)
+	$(call layout,$(BUILD),flow/report_timing.tcl,$(BUILD)/5_cts_report.log,STAGE=5_cts)
+
 floorplan: $(BUILD)/1_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -110,8 +118,15 @@ ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 # Later stages
 # ----------------------------------------------------------------------------
 
-cts route gds handoff signoff:
+route gds handoff signoff:
 	@echo "$@: this stage of the flow is not written yet"; exit 1
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH)/ci

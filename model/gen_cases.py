@@ -128,6 +128,46 @@ def cutoff_tie_batch(rng):
     return batch(rng, 4, 2, r=r, vectors=vectors)
 
 
+def searched_batch(rng, wanted, zero_diagonal):
+    """64-QAM batch of six vectors on one R, each drawn until `wanted` holds."""
+    best_r = None
+    best = []
+    for _ in range(60):
+        r = random_r(rng, 2)
+        if zero_diagonal:
+            level = rng.randrange(1, 6)
+            r[level][level] = 0
+        vectors = []
+        for _ in range(60):
+            y, _ = model.receive(rng, r, 2, 0.3)
+            if wanted(model.detect(r, y, 2)):
+                vectors.append(y)
+        if len(vectors) > len(best):
+            best_r = r
+            best = vectors[:6]
+        if len(best) == 6:
+            break
+    if not best:
+        raise RuntimeError("no vector found for " + wanted.__name__)
+    return batch(rng, len(best), 2, r=best_r, vectors=best)
+
+
+def deep_parent(found):
+    """A parent with index 8 or more gives six or more survivors."""
+    for survivors in found.levels:
+        counts = {}
+        for child in survivors:
+            counts[child.parent] = counts.get(child.parent, 0) + 1
+        if any(parent >= 8 and count >= 6 for parent, count in counts.items()):
+            return True
+    return False
+
+
+def late_parent(found):
+    """The last survivor of a level is the first parent popped at the next."""
+    return any(survivors[0].parent == 11 for survivors in found.levels[1:])
+
+
 def saturated_batch(rng, mod):
     """Large receive values on small R: distances saturate at 65535."""
     r = [[0] * 8 for _ in range(8)]
@@ -167,6 +207,9 @@ def ties(rng):
         beats += midpoint_batch(rng, mod)
         beats += saturated_batch(rng, mod)
     beats += cutoff_tie_batch(rng)
+    for _ in range(3):
+        beats += searched_batch(rng, deep_parent, True)
+    beats += searched_batch(rng, late_parent, False)
     return [("beats", beats)]
 
 
