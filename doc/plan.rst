@@ -161,3 +161,113 @@ arrived, the LLRs are computed with the core's copy of ``LLR_CFG``, one
 vector a cycle with the lower accumulator first, and written into the
 vector's output-buffer entry. The buffer has ``2 * LANES + 2`` entries,
 reserved in acceptance order by the unpacker, which also writes the tag.
+
+4 Clocks and resets
+===================
+
+The block has two asynchronous clocks. The table below gives their
+constraints in both modes.
+
+========= ======================== ============ ==========================
+Clock     Mode ``func``            Mode ``shift`` Uncertainty hold, setup
+========= ======================== ============ ==========================
+``clk``   1017.25 ps (983.04 MHz)  10 ns        10 ps, 30 ps
+``hclk``  2500 ps (400 MHz)        10 ns        10 ps, 75 ps
+========= ======================== ============ ==========================
+
+The period of ``clk`` is 983.04 MHz rounded down to the picosecond. Timing
+uses 5% derates early and late on cells and nets at SS (setup) and at SS
+and FF (hold), and 10% on the SRAMs, whose only view is typical. The data
+streams have 460 ps input and output delay and the AHB-Lite ports 1250 ps,
+counted from the mean clock arrival at the registers. Inputs are driven by
+``BUFx2_ASAP7_75t_L`` and outputs load 4 fF.
+
+Only two signals cross between the clocks: the request of the exchange
+(``hclk`` to ``clk``) and its acknowledge (``clk`` to ``hclk``), each through
+``mdet_sync``. The configuration and the counter snapshot that travel with
+them are held stable while the request or acknowledge is high, and are read
+only after the synchronized level has been seen. Crossing paths carry
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period and
+``set_false_path -hold``. The reset pins carry the same bound into their
+synchronizers.
+
+Each reset is synchronized on both edges by two plain flops in
+``mdet_rst_sync``, because the kit's scan flops have no asynchronous clear.
+Only control state is reset, synchronously, and the synchronized reset is
+ORed into every clock-gate enable so that it reaches flops behind a closed
+gate. The minimum lengths follow from the synchronizer: two cycles to enter
+reset and at least one cycle in reset clear the core, and the core reset
+lasts at least 10 ns so that a snapshot read by the register block is not
+reloaded under it (interface specification, section 10).
+
+5 Test
+======
+
+Every functional flop except the four flops of the two reset synchronizers
+is swapped to an ``SDFH`` scan flop after the floorplan, and the chains are
+stitched by location after global placement: chains 0 to 2 for ``clk`` and
+chain 3 for ``hclk``, so no lock-up latch is needed. No chain ends on a
+synchronizer's first stage. The clock gates' test enable is ``scan_en``.
+The mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 by case analysis
+and runs both clocks at 100 MHz.
+
+6 Floorplan
+===========
+
+The outline is sized at 53% starting utilization, taken as standard-cell
+area after the scan swap plus SRAM area over core area, on the ``LANES`` = 2
+netlist of run ``place-lanes2``:
+
+=============================== ==================
+Quantity                        Value
+=============================== ==================
+Standard cells after the swap   16,312.6 um2
+SRAMs (4 x 33.25 x 46.8 um)     6,224.4 um2
+Core at 53%                     42,522.7 um2
+Core, width x height            168.372 x 252.450 um
+Die, with a 2.16 um margin      172.692 x 256.770 um
+=============================== ==================
+
+The long edge is on the west. The west edge carries, from its south end,
+``in_data`` LSB first, ``in_valid`` and ``in_ready``, then ``out_data`` LSB
+first, ``out_valid`` and ``out_ready``, on M4 and M6. The north edge carries
+AHB-Lite, the clocks, the resets and scan on M5 and M7. The east and south
+edges carry no pins.
+
+The shared units lie in a west column next to their pins: the unpacker
+along the input pins, the R file above it, the LLR generator along the
+output pins and the register block in the north-west corner. The two lanes
+are horizontal bands of 126.2 um, lane 0 in the south. Each lane's SRAMs lie
+against the core's south (lane 0) or north (lane 1) edge, so that no short
+row is cut off beside them; the west SRAM is mirrored (MY) and the east one
+sits at the east edge unmirrored, so both pin edges face the record paths
+between them.
+
+7 Power
+=======
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 rails, M5 and M6 straps at 5.4 um and an M8 and M9 mesh at 21.6 um
+whose straps are the block's supply pins. The M5 straps cross each SRAM to
+reach its M4 supply pins. Static IR drop is held to 3% on each rail, with
+3 mW taken for each SRAM.
+
+8 Budgets
+=========
+
+The table below gives the first synthesis at SS, which set ``LANES``
+(run records ``synth_lanes``).
+
+======= ======== ======== ===========
+LANES   Cells    Flops    Area (um2)
+======= ======== ======== ===========
+2       93,706   25,705   20,543
+3       132,504  37,237   29,820
+4       175,072  48,823   39,278
+======= ======== ======== ===========
+
+A lane holds about 10,400 flops, of which the three parent sets of the
+enumerator hold 6,480 (36 entries of sorted children and a residual), the
+sorter banks 1,370 and each record path 1,000. The sorter loop is a 20-bit
+compare fanned out to 11 entries and a one-place shift, with no multiplier
+or SRAM access, and closed with 72 ps or more of setup slack at placement.
