@@ -378,9 +378,11 @@ needs both clocks running.
 With ``test_mode`` high, ``rst_n`` and ``hresetn`` reach the flip-flops
 directly and the synchronizers are bypassed: the core is in reset exactly in
 the cycles in which ``rst_n`` is low, so ``in_ready`` and ``out_valid`` are
-low in those cycles and ``in_ready`` may be high in the first cycle after
+low in those cycles and ``in_ready`` is high in the first cycle after
 ``rst_n`` rises, and the register block is in reset exactly while
-``hresetn`` is low. ``scan_en`` high shifts every
+``hresetn`` is low, with no wait states after it. The minimum lengths of
+sections 10.1 and 10.2 do not apply in test mode, where a reset of one
+cycle clears its domain. ``scan_en`` high shifts every
 chain. Chains 0 to 2 are clocked by ``clk`` and chain 3 by ``hclk``. The
 scan flops have only an inverted output, so each chain inverts its data at
 every stage.

@@ -243,6 +243,7 @@ module mdet_tb;
   int           core_reset_length;
   int           core_reset_minimum;
   bit           core_reset_active;
+  int           core_reset_delay;
   longint       reset_fall_step;
   longint       reset_enter_step;
   longint       reset_leave_step;
@@ -308,6 +309,7 @@ module mdet_tb;
   // AHB master
   request_t     requests [$];
   result_t      results [$];
+  result_t      reset_access;
   bit           ahb_busy;
   bit           cancel_after_error;
   bit           background_run;
@@ -781,32 +783,47 @@ module mdet_tb;
     bit           in_fire;
     bit           out_fire;
     bit           bench_holds;
+    logic         rst_n_before;
     forever begin
       @(negedge clk);
       clock_step++;
-      raw_in_ready     = in_ready;
-      raw_out_valid    = out_valid;
-      sample_in_ready  = (in_ready === 1'b1);
-      sample_out_valid = (out_valid === 1'b1);
-      sample_out_data  = out_data;
-      if (in_fire_previous)
-        in_valid = 0;
+      raw_in_ready  = in_ready;
+      raw_out_valid = out_valid;
+      rst_n_before  = rst_n;
 
-      // core reset sequence
+      // core reset sequence, two cycles behind rst_n except in test mode
       if (core_reset_request && !core_reset_active) begin
         core_reset_request = 0;
         core_reset_active  = 1;
+        core_reset_delay   = test_mode ? 0 : 2;
         rst_n              = 0;
         reset_fall_step    = clock_step;
-        reset_enter_step   = clock_step + 2;
+        reset_enter_step   = clock_step + core_reset_delay;
         reset_leave_step   = -1;
         config_event_time  = $realtime;
         synced_state       = 0;
         synced_settle_time = 1.0e12;
       end else if (core_reset_active && rst_n == 0 && clock_step - reset_fall_step >= longint'(core_reset_length)) begin
         rst_n            = 1;
-        reset_leave_step = clock_step + 2;
+        reset_leave_step = clock_step + core_reset_delay;
       end
+
+      // In test mode rst_n reaches in_ready and out_valid within this cycle,
+      // so they are sampled again after the change; in functional mode they
+      // must not follow it.
+      if (rst_n !== rst_n_before) begin
+        #0.001;
+        if (!test_mode && (in_ready !== raw_in_ready || out_valid !== raw_out_valid))
+          report_error("in_ready or out_valid changed with rst_n in functional mode");
+        raw_in_ready  = in_ready;
+        raw_out_valid = out_valid;
+      end
+      sample_in_ready  = (raw_in_ready === 1'b1);
+      sample_out_valid = (raw_out_valid === 1'b1);
+      sample_out_data  = out_data;
+      if (in_fire_previous)
+        in_valid = 0;
+
       if (core_reset_active && clock_step == reset_enter_step) begin
         enter_core_reset();
         stream_armed = 1;
@@ -921,6 +938,10 @@ module mdet_tb;
 
   function automatic string access_name(bit write);
     return write ? "write" : "read";
+  endfunction
+
+  function automatic string response_name(bit error);
+    return error ? "ERROR" : "OKAY";
   endfunction
 
   function automatic bit access_is_error(bit write, logic [11:0] addr, logic [2:0] size);
@@ -1050,7 +1071,8 @@ module mdet_tb;
         continue;
       if (fabric_rise_count < 1000)
         fabric_rise_count++;
-      if (fabric_rise_count == 2) begin
+      // in test mode hresetn reaches the flops directly, with no two-cycle tail
+      if (fabric_rise_count == (test_mode ? 1 : 2)) begin
         fabric_release_edge = fabric_edge;
         fabric_release_time = done_time;
       end
@@ -1067,6 +1089,9 @@ module mdet_tb;
           if (!error_first_cycle) begin
             if (ahb_hreadyout !== 1'b0)
               report_error("ERROR response with hreadyout high in its first cycle");
+            if (data_phase.after_reset && data_phase_waits == 0)
+              report_error($sformatf("illegal %s of 0x%03h in the two cycles after hresetn rises got no wait state",
+                                     access_name(data_phase.write), data_phase.addr));
             error_first_cycle = 1;
             complete = (ahb_hreadyout === 1'b1);
           end else begin
@@ -1115,7 +1140,7 @@ module mdet_tb;
         data_phase.addr           = ahb_haddr;
         data_phase.size           = ahb_hsize;
         data_phase.error_expected = access_is_error(ahb_hwrite, ahb_haddr, ahb_hsize);
-        data_phase.after_reset    = (fabric_rise_count <= 2);
+        data_phase.after_reset    = !test_mode && fabric_rise_count <= 2;
         data_phase.address_edge   = fabric_edge;
         data_phase.address_time   = done_time;
         data_phase_active         = 1;
@@ -1293,6 +1318,7 @@ module mdet_tb;
         @(negedge hclk);
       request_add(1, 2'b10, write, addr, 3'd2, wdata, 0);
       ahb_run(1);
+      reset_access = results[0];
     end
     ahb_release();
   endtask
@@ -1366,6 +1392,19 @@ module mdet_tb;
       clk_wait(8);
       if (clock_step - start > STALL_LIMIT) begin
         report_error("no vector delivered after the configuration settled");
+        finish_run();
+      end
+    end
+  endtask
+
+  // with out_ready forced low, wait until an output beat is held by it
+  task automatic wait_output_held();
+    longint start;
+    start = clock_step;
+    while (!out_stall_previous) begin
+      clk_wait(1);
+      if (clock_step - start > STALL_LIMIT) begin
+        report_error("no output beat arrived to be held");
         finish_run();
       end
     end
@@ -1703,6 +1742,58 @@ module mdet_tb;
       wait_next_vector();
     end
 
+    // test mode: short core resets, each meeting an output beat held by out_ready
+    set_config(CFG_DEFAULT);
+    for (int length = 2; length >= 1; length--) begin
+      clk_wait(random_range(100, 300));
+      sink_force_low = 1;
+      wait_output_held();
+
+      // entering test mode must not disturb the waiting beat
+      if (!test_mode) begin
+        test_mode = 1;
+        clk_wait(random_range(2, 20));
+      end
+      core_reset(length);
+      sink_force_low = 0;
+      wait_next_vector();
+    end
+
+    // test mode: short fabric resets, with a read of ID in the first or second cycle after the rise
+    for (int length = 1; length <= 2; length++) begin
+      ahb_write(ADDR_LLR_CFG, CFG_ALTERNATE);
+      fabric_reset(length, length - 1, 1, 0, ADDR_ID, 32'h0);
+      if (reset_access.error || reset_access.waits != 0 || reset_access.rdata != ID_VALUE)
+        report_error($sformatf("test mode: read of ID in cycle %0d after hresetn rises took %0d wait states, %s, data %h",
+                               length, reset_access.waits, response_name(reset_access.error), reset_access.rdata));
+      ahb_read(ADDR_LLR_CFG, data);
+      if (data != CFG_DEFAULT)
+        report_error($sformatf("test mode: LLR_CFG reads %h after a fabric reset of %0d cycles", data, length));
+
+      // a write in the first cycle after the rise is kept
+      fabric_reset(length, 0, 1, 1, ADDR_LLR_CFG, CFG_ALTERNATE);
+      if (reset_access.error || reset_access.waits != 0)
+        report_error($sformatf("test mode: write of LLR_CFG in cycle 1 after hresetn rises took %0d wait states, %s",
+                               reset_access.waits, response_name(reset_access.error)));
+      ahb_read(ADDR_LLR_CFG, data);
+      if (data != CFG_ALTERNATE)
+        report_error($sformatf("test mode: LLR_CFG reads %h after a write in cycle 1 after hresetn rises", data));
+      wait_cfg_synced();
+      wait_next_vector();
+    end
+
+    // back to functional mode through both resets at their minimum length
+    test_mode = 0;
+    fork
+      core_reset(core_reset_minimum);
+      fabric_reset(FABRIC_RESET_CYCLES, 0, 1, 0, ADDR_STATUS, 32'h0);
+    join
+    ahb_read(ADDR_ID, data);
+    ahb_read(ADDR_PARAMS, data);
+    ahb_read(ADDR_LLR_CFG, data);
+    wait_cfg_synced();
+    wait_next_vector();
+
     source_repeat = 0;
     wait_stream_done();
     check_counters_quiet();
@@ -1736,11 +1827,14 @@ module mdet_tb;
   task automatic test_registers();
     logic [11:0] legal [0:6];
     logic [11:0] unmapped [0:7];
+    logic [11:0] tail [0:10];
     logic [31:0] data;
     logic [31:0] value;
     bit          error;
     legal    = '{ADDR_ID, ADDR_LLR_CFG, ADDR_STATUS, ADDR_VECTORS, ADDR_BATCHES, ADDR_MOD_ERRORS, ADDR_PARAMS};
     unmapped = '{12'h01C, 12'h020, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC, 12'h006};
+    tail     = '{12'h200, 12'h204, 12'h218, 12'hA04, 12'h100, 12'h40C, 12'h814, ADDR_ID, ADDR_LLR_CFG, ADDR_PARAMS,
+                 ADDR_STATUS};
 
     // reset values
     for (int i = 0; i < 7; i++)
@@ -1855,6 +1949,24 @@ module mdet_tb;
     for (int i = 0; i < 7; i++)
       ahb_read(legal[i], data);
     wait_cfg_synced();
+
+    // accesses held in the reset tail are decoded on their whole address
+    for (int i = 0; i < 11; i++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          error = access_is_error(write, tail[i], 3'd2);
+          fabric_reset(FABRIC_RESET_CYCLES, offset, 1, write, tail[i], CFG_ALTERNATE);
+          if (reset_access.error != error)
+            report_error($sformatf("%s of 0x%03h in cycle %0d after hresetn rises got %s", access_name(write),
+                                   tail[i], offset + 1, response_name(reset_access.error)));
+          if (reset_access.waits < (error ? 2 : 1))
+            report_error($sformatf("%s of 0x%03h in cycle %0d after hresetn rises was not held", access_name(write),
+                                   tail[i], offset + 1));
+          ahb_read(ADDR_LLR_CFG, data);
+        end
+      end
+    end
+    wait_cfg_synced();
   endtask
 
   task automatic run_test();
@@ -1918,6 +2030,7 @@ module mdet_tb;
     core_reset_length   = CORE_RESET_CYCLES;
     core_reset_minimum  = CORE_RESET_CYCLES;
     core_reset_active   = 0;
+    core_reset_delay    = 2;
     reset_fall_step     = 0;
     reset_enter_step    = -1;
     reset_leave_step    = -1;
