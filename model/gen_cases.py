@@ -163,6 +163,28 @@ def deep_parent(found):
     return False
 
 
+def full_parent_batches(rng, parent, wanted_vectors):
+    """64-QAM batches in which `parent` gives seven or more survivors."""
+    beats = []
+    found = 0
+    while found < wanted_vectors:
+        r = random_r(rng, 2)
+        level = rng.randrange(1, 6)
+        r[level][level] = 0
+        vectors = []
+        for _ in range(40):
+            y, _ = model.receive(rng, r, 2, 0.3)
+            for survivors in model.detect(r, y, 2).levels:
+                if sum(child.parent == parent for child in survivors) >= 7:
+                    vectors.append(y)
+                    break
+        vectors = vectors[:wanted_vectors - found]
+        if vectors:
+            beats += batch(rng, len(vectors), 2, r=r, vectors=vectors)
+            found += len(vectors)
+    return beats
+
+
 def late_parent(found):
     """The last survivor of a level is the first parent popped at the next."""
     return any(survivors[0].parent == 11 for survivors in found.levels[1:])
@@ -210,6 +232,8 @@ def ties(rng):
     for _ in range(3):
         beats += searched_batch(rng, deep_parent, True)
     beats += searched_batch(rng, late_parent, False)
+    for parent in range(8, 12):
+        beats += full_parent_batches(rng, parent, 10)
     return [("beats", beats)]
 
 
