@@ -233,7 +233,7 @@ def ties(rng):
         beats += searched_batch(rng, deep_parent, True)
     beats += searched_batch(rng, late_parent, False)
     for parent in range(8, 12):
-        beats += full_parent_batches(rng, parent, 10)
+        beats += full_parent_batches(rng, parent, 24)
     return [("beats", beats)]
 
 
