@@ -26,3 +26,52 @@ model = ["rtl/models/fakeram7_64x256.v"]
 what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot"]
 reason = "an AHB-Lite slave with single-word registers takes no action on burst type or protection"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins released through their synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test mode takes the reset pins past their synchronizers"
