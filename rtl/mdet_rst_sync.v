@@ -18,12 +18,18 @@ module mdet_rst_sync (
     .q   (reset_synced)
   );
 
-  // Scan tests drive the reset straight from the pin. Written as gates, not
-  // as a select, so that synthesis adds no consensus term that would let the
-  // raw pin reach the reset in functional mode.
-  wire pin_reset  = test_mode & ~reset_n;
-  wire sync_reset = ~test_mode & reset_synced;
+  // Scan tests drive the reset straight from the pin. The select is one kit
+  // cell, because synthesis otherwise adds a consensus term through which the
+  // raw pin reaches every reset in functional mode.
+  wire pin_active = ~reset_n;
+  wire functional = ~test_mode;
 
-  assign reset = pin_reset | sync_reset;
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_active),
+    .B1 (functional),
+    .B2 (reset_synced),
+    .Y  (reset)
+  );
 
 endmodule

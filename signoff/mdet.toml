@@ -75,3 +75,20 @@ scheme = "other"
 from   = ["rst_n", "hresetn"]
 modes  = ["shift"]
 reason = "test mode takes the reset pins past their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.acknowledge", "u_ahb.request_q"]
+reason = "level request and acknowledge of the configuration and counter exchange"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.cfg_hold"]
+to     = ["u_ahb.cfg_clip", "u_ahb.cfg_scale"]
+reason = "the configuration is held while the request is high and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.core_snap_*"]
+to     = ["u_ahb.snap_*"]
+reason = "the counter snapshot is held while the acknowledge is high and captured on the synchronized acknowledge"
