@@ -17,7 +17,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
-        signoff-early cts route gds handoff signoff clean FORCE
+        check-final signoff-early cts route gds handoff signoff clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -62,27 +62,84 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	$(call layout,$(BUILD),flow/pdn.tcl,$(BUILD)/3_pdn.log)
 
 $(BUILD)/place.stamp: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_LIB) $(SDC)
+	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_LIB) $(SDC)
 
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	$(call layout,$(BUILD),flow/place.tcl,$(BUILD)/4_place.log)
-	$(call layout,$(BUILD),flow/report_timing.tcl,$(BUILD)/4_place_report.log,STAGE=4_place)
-	@tclsh scripts/vt_share.tcl $(BUILD)/4_place.def > $(BUILD)/reports/4_place_vt_share.rpt \
-	    || { cat $(BUILD)/reports/4_place_vt_share.rpt; exit 1; }
-	$(call picture,$(BUILD)/4_place.def,$(CURDIR)/$(BUILD)/4_place.png)
 
 $(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/4_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/report_timing.tcl $(FLOW_LIB) $(SDC)
+	@$(STAMP) $@ $(BUILD)/4_place.odb flow/cts.tcl flow/scan_stitch.tcl $(FLOW_LIB) $(SDC)
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/5_cts.log)
-	$(call layout,$(BUILD),flow/report_timing.tcl,$(BUILD)/5_cts_report.log,STAGE=5_cts)
+
+$(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_cts.odb flow/route.tcl $(FLOW_LIB) $(SDC)
+
+$(BUILD)/6_route.odb: $(BUILD)/route.stamp
+	$(call layout,$(BUILD),flow/route.tcl,$(BUILD)/6_route.log)
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+REPORT := flow/report_timing.tcl
+
+$(BUILD)/reports/4_place_summary.rpt: $(BUILD)/4_place.odb $(REPORT)
+	$(call layout,$(BUILD),$(REPORT),$(BUILD)/4_place_report.log,STAGE=4_place)
+	@tclsh scripts/vt_share.tcl $(BUILD)/4_place.def > $(BUILD)/reports/4_place_vt_share.rpt \
+	    || { cat $(BUILD)/reports/4_place_vt_share.rpt; rm -f $@; exit 1; }
+	$(call picture,$(BUILD)/4_place.def,$(CURDIR)/$(BUILD)/4_place.png,0.1)
+
+$(BUILD)/reports/5_cts_summary.rpt: $(BUILD)/5_cts.odb $(REPORT)
+	$(call layout,$(BUILD),$(REPORT),$(BUILD)/5_cts_report.log,STAGE=5_cts)
+
+$(BUILD)/reports/6_route_summary.rpt: $(BUILD)/6_route.odb $(REPORT)
+	$(call layout,$(BUILD),$(REPORT),$(BUILD)/6_route_report.log,STAGE=6_route SPEF=$(BUILD)/6_route.spef)
+	@tclsh scripts/vt_share.tcl $(BUILD)/6_route.def > $(BUILD)/reports/6_route_vt_share.rpt \
+	    || { cat $(BUILD)/reports/6_route_vt_share.rpt; rm -f $@; exit 1; }
+	$(call picture,$(BUILD)/6_route.def,$(CURDIR)/$(BUILD)/6_route.png,0.1)
+	$(call picture,$(BUILD)/6_route.def,$(CURDIR)/doc/images/mdet_layout.png,0.6)
+
+# ----------------------------------------------------------------------------
+# Final layout, GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+FINAL     := 6_route
+FINAL_DIR := $(BUILD)/final
+HANDOFF   := $(BUILD)/handoff
+KIT_LEFS  := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef
+KIT_GDS   := asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds
+MACROS    := fakeram7_64x256
+
+$(FINAL_DIR)/$(BLOCK).def: $(BUILD)/$(FINAL).odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(BUILD)/$(FINAL).def $@
+
+$(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).def flow/stream_gds.py
+	$(call stream,$<,$@,$(KIT_LEFS),$(KIT_GDS),$(MACROS))
+
+$(BUILD)/handoff.stamp: $(FINAL_DIR)/$(BLOCK).gds FORCE
+	@$(STAMP) $@ $(FINAL_DIR)/$(BLOCK).gds $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).spef flow/handoff.tcl $(FLOW_LIB) $(SDC)
+
+$(HANDOFF)/$(BLOCK).lef: $(BUILD)/handoff.stamp
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/layout.log,STAGE=$(FINAL) VIEW=layout)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/shift.log,STAGE=$(FINAL) VIEW=shift)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/slow.log,STAGE=$(FINAL) VIEW=slow)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/fast.log,STAGE=$(FINAL) VIEW=fast)
+	cp $(FINAL_DIR)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).gds
+	cp $(BUILD)/$(FINAL).spef $(HANDOFF)/$(BLOCK).spef
 
 floorplan: $(BUILD)/1_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
-place: $(BUILD)/4_place.odb
-cts: $(BUILD)/5_cts.odb
+place: $(BUILD)/reports/4_place_summary.rpt
+cts: $(BUILD)/reports/5_cts_summary.rpt
+route: $(BUILD)/reports/6_route_summary.rpt
+gds: $(FINAL_DIR)/$(BLOCK).gds
+handoff: $(HANDOFF)/$(BLOCK).lef
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -90,6 +147,9 @@ cts: $(BUILD)/5_cts.odb
 
 check-floorplan: $(BUILD)/4_place.odb
 	$(call check_floorplan,$(BUILD)/4_place.def,$(SETTINGS))
+
+check-final: $(FINAL_DIR)/$(BLOCK).def
+	$(call check_floorplan,$(FINAL_DIR)/$(BLOCK).def,$(SETTINGS))
 
 # The check must refuse a layout whose SRAM is turned the wrong way, and
 # targets that the layout does not meet.
@@ -118,7 +178,7 @@ ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 # Later stages
 # ----------------------------------------------------------------------------
 
-route gds handoff signoff:
+signoff:
 	@echo "$@: this stage of the flow is not written yet"; exit 1
 
 # ----------------------------------------------------------------------------
@@ -132,3 +192,139 @@ clean:
 	rm -rf $(BUILD) $(SCRATCH)/ci
 
 FORCE:
+
+# ============================================================================
+# Own sign-off checks
+# ============================================================================
+
+CHECKS      := build/checks
+FINAL_DEF   := $(BUILD)/final/$(BLOCK).def
+SWAP_DEF    := $(BUILD)/2_scan.def
+PLACED_DEF  := $(BUILD)/4_place.def
+PLAIN_DEF   := $(BUILD)/1_floorplan.def
+NETLIST     := $(CHECKS)/final.v
+PARASITICS  ?= build/signoff/$(BLOCK)/parasitics
+OWN_CHECKS  := check-scan-shift check-reset-xprop check-reset-xprop-netlist check-sorter-loop \
+               check-vt-share check-utilization check-clock-tree check-clock-slew
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS))
+
+# Check verdict
+# $(call verdict,NAME,COMMAND): the command passes and prints its own PASS line
+verdict = mkdir -p $(CHECKS); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+          grep '^CHECK ' $(CHECKS)/$(1).log || echo "CHECK $(1) FAIL no verdict in $(CHECKS)/$(1).log"; \
+          test $$status -eq 0 && grep -q '^CHECK $(1) PASS' $(CHECKS)/$(1).log
+
+# Fault verdict
+# $(call refused,NAME,COMMAND,TEXT[,LOG]): the command fails with its FAIL line and TEXT
+refused = mkdir -p $(CHECKS)/fault; log=$(CHECKS)/fault/$(or $(4),$(1)).log; $(2) > $$log 2>&1; status=$$?; \
+          if test $$status -ne 0 && grep -q '^CHECK $(1) FAIL' $$log && grep -q '$(3)' $$log; then \
+              echo "PASS $(1) check refuses the fault: $(3)"; \
+          else \
+              echo "FAIL $(1) check missed the fault ($$log)"; exit 1; \
+          fi
+
+# Timing sessions
+# $(call timing,NAME,DEF,PARASITICS,SDC)
+timing = env CHECK_DIR=$(CHECKS)/$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SDC=$(4)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if test -n "$$failed"; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+own-checks-faults: $(addsuffix -fault,$(OWN_CHECKS))
+
+# Netlist of the final layout
+$(NETLIST): FORCE
+	@mkdir -p $(CHECKS)
+	@env CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$@ $(VIEWER) scripts/signoff_netlist.tcl > $(CHECKS)/netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS)/netlist.log; exit 1; }
+
+# Scan shift
+check-scan-shift: $(NETLIST)
+	@$(call verdict,scan_shift,python3 scripts/signoff_scan.py --netlist $(NETLIST) --work $(CHECKS)/scan_shift --threads $(THREADS))
+
+check-scan-shift-fault: $(NETLIST)
+	@mkdir -p $(CHECKS)/fault
+	@python3 tests/scan/break_chain.py scan_input $(NETLIST) $(CHECKS)/fault/scan_input.v
+	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/scan_input.v \
+	    --work $(CHECKS)/fault/scan_input --threads $(THREADS),scan flops on no chain,scan_input)
+	@python3 tests/scan/break_chain.py gate_enable $(NETLIST) $(CHECKS)/fault/gate_enable.v
+	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/gate_enable.v \
+	    --work $(CHECKS)/fault/gate_enable --threads $(THREADS),^SCAN FAIL,gate_enable)
+
+# Four-state reset
+check-reset-xprop:
+	@$(call verdict,reset_xprop,python3 scripts/signoff_xprop.py --work $(CHECKS)/reset_xprop)
+
+check-reset-xprop-fault:
+	@rm -rf $(CHECKS)/fault/rtl
+	@mkdir -p $(CHECKS)/fault
+	@cp -r rtl $(CHECKS)/fault/rtl
+	@patch -s -p1 -d $(CHECKS)/fault < tests/xprop/out_valid_no_reset.patch
+	@$(call refused,reset_xprop,python3 scripts/signoff_xprop.py --work $(CHECKS)/fault/reset_xprop \
+	    --rtl $(CHECKS)/fault/rtl,out_valid is x)
+
+check-reset-xprop-netlist: $(NETLIST)
+	@$(call verdict,reset_xprop_netlist,python3 scripts/signoff_xprop.py --work $(CHECKS)/reset_xprop_netlist \
+	    --netlist $(NETLIST))
+
+# rst_n tied high in a copy of the netlist, so the core is never reset.
+check-reset-xprop-netlist-fault: $(NETLIST)
+	@mkdir -p $(CHECKS)/fault
+	@sed "s/(rst_n)/(1'b1)/" $(NETLIST) > $(CHECKS)/fault/no_core_reset.v
+	@! cmp -s $(NETLIST) $(CHECKS)/fault/no_core_reset.v
+	@$(call refused,reset_xprop_netlist,python3 scripts/signoff_xprop.py --work $(CHECKS)/fault/reset_xprop_netlist \
+	    --netlist $(CHECKS)/fault/no_core_reset.v,out_valid is x)
+
+# Sorter loop
+check-sorter-loop:
+	@$(call verdict,sorter_loop,$(call timing,sorter_loop,$(FINAL_DEF),$(PARASITICS),) \
+	    $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl)
+
+check-sorter-loop-fault:
+	@$(call refused,sorter_loop,$(call timing,fault/sorter_loop,$(FINAL_DEF),$(PARASITICS),tests/faults/sorter_loop_multicycle.sdc) \
+	    $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl,an SDC exception changes the loop paths)
+
+# SLVT share
+check-vt-share: $(NETLIST)
+	@$(call verdict,vt_share,python3 scripts/signoff_vt_share.py $(NETLIST))
+
+# Every INVx1 and AO32x1 turned SLVT, which takes the share well past the limit.
+check-vt-share-fault: $(NETLIST)
+	@mkdir -p $(CHECKS)/fault
+	@sed 's/^\( *\(INVx1\|AO32x1\)\)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(NETLIST) > $(CHECKS)/fault/slvt.v
+	@$(call refused,vt_share,python3 scripts/signoff_vt_share.py $(CHECKS)/fault/slvt.v,CHECK vt_share FAIL SLVT)
+
+# Utilization
+check-utilization:
+	@$(call verdict,utilization,env CHECK_SWAP_DEF=$(SWAP_DEF) CHECK_DEF=$(FINAL_DEF) \
+	    $(VIEWER) scripts/signoff_utilization.tcl)
+
+# The floorplan before the scan swap stands for an outline sized without scan.
+check-utilization-fault:
+	@$(call refused,utilization,env CHECK_SWAP_DEF=$(PLAIN_DEF) CHECK_DEF=$(FINAL_DEF) \
+	    $(VIEWER) scripts/signoff_utilization.tcl,CHECK utilization FAIL start)
+
+# Clock insertion delay and skew
+check-clock-tree:
+	@$(call verdict,clock_tree,$(call timing,clock_tree,$(FINAL_DEF),$(PARASITICS),) \
+	    $(VIEWER) -threads $(THREADS) scripts/signoff_clock_tree.tcl)
+
+# The placed layout has no tree.
+check-clock-tree-fault:
+	@$(call refused,clock_tree,$(call timing,fault/clock_tree,$(PLACED_DEF),estimate,) \
+	    $(VIEWER) -threads $(THREADS) scripts/signoff_clock_tree.tcl,no clock tree)
+
+# Clock tree slew
+check-clock-slew:
+	@$(call verdict,clock_slew,$(call timing,clock_slew,$(FINAL_DEF),$(PARASITICS),) \
+	    scripts/signoff_clock_slew.sh)
+
+check-clock-slew-fault:
+	@$(call refused,clock_slew,$(call timing,fault/clock_slew,$(FINAL_DEF),$(PARASITICS),tests/faults/clock_slew_limit.sdc) \
+	    scripts/signoff_clock_slew.sh,CHECK clock_slew FAIL)

@@ -60,8 +60,9 @@ Port                Dir    Width Function
 Every input is registered in its first stage, and every output is driven
 from a register, except ``in_ready`` and ``out_valid``, which are the AND of
 a register and the core's reset register, so that both are low in every
-cycle in which the core is in reset. ``scan_out`` is driven low until the
-chains are stitched.
+cycle in which the core is in reset. ``scan_out`` is a test output. It is
+driven low in the RTL, and once the chains are stitched it shows the last
+flop of each chain, which is defined only after a shift.
 
 Both streams follow the valid/ready rule: a beat transfers on a rising edge
 of ``clk`` where valid and ready are both high. Once valid is high, the

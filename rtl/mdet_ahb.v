@@ -183,8 +183,9 @@ module mdet_ahb #(
 
   // An address phase that falls in reset is held, with hreadyout low, and
   // completes in the first cycle out of reset. A fabric reset lasts two
-  // cycles past hresetn, so one still held after two cycles in reset
-  // belongs to a new reset and is dropped.
+  // cycles past hresetn, so a transfer is held for two cycles in reset at
+  // most. Both flags follow the bus alone in reset, not their own value, so
+  // they are known after one reset cycle in a four-state simulation.
   reg        pending;
   reg        pending_aged;
   reg [11:0] held_addr;
@@ -239,18 +240,12 @@ module mdet_ahb #(
       ahb_hresp     <= 1'b0;
       error_second  <= 1'b0;
       write_pending <= 1'b0;
-      if (pending && !pending_aged) begin
-        pending_aged  <= 1'b1;
-      end else if (address_phase && !pending) begin
-        pending       <= 1'b1;
-        pending_aged  <= 1'b0;
-        ahb_hreadyout <= 1'b0;
-      end else begin
-        pending       <= 1'b0;
-        ahb_hreadyout <= 1'b1;
-      end
+      pending_aged  <= address_phase;
+      pending       <= address_phase | pending_aged;
+      ahb_hreadyout <= ~(address_phase | pending_aged);
     end else begin
-      pending <= 1'b0;
+      pending      <= 1'b0;
+      pending_aged <= 1'b0;
       if (start) begin
         ahb_hreadyout <= legal;
         ahb_hresp     <= ~legal;

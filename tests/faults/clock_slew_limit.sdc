@@ -1,0 +1,10 @@
+# ============================================================================
+# clock_slew_limit.sdc : deliberate test bug, clock slew limit no tree meets
+# ============================================================================
+
+source constraints/mdet_$::env(CHECK_MODE).sdc
+
+# Clock slew
+# A 5 ps limit on every clock path, far under what any buffer gives, so the
+# clock slew check must refuse the layout.
+set_max_transition -clock_path 5 [all_clocks]
