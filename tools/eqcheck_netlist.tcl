@@ -19,4 +19,14 @@ foreach bterm [[top_block] getBTerms] {
     }
 }
 
-write_verilog -remove_cells [list $tap_master] $::env(EQ_NETLIST)
+# Cells without logic
+# Taps, and from routing on fillers and decaps, have no Liberty function.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(EQ_NETLIST)

@@ -6,6 +6,7 @@ THREADS      ?= 8
 SYNTH        := gatesyn
 PNR          := laypnr -threads $(THREADS) -no_splash -exit
 VIEWER       := openroad -no_splash -exit
+STREAMER     := klayout -zz
 
 # Synthesis
 # $(call synthesize,FOLDER,LANES,FILES)
@@ -29,6 +30,12 @@ equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(BLOCK) $(THREADS) $(LANES) $
 eqcheck: equivalence
 
 # Layout picture
-# $(call picture,DEF,PNG)
-picture = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+# $(call picture,DEF,PNG,MICRONS_PER_PIXEL)
+picture = mkdir -p $(dir $(2)) && env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
           $(VIEWER) scripts/picture.tcl > /dev/null 2>&1
+
+# GDS stream
+# $(call stream,DEF,GDS,LEFS,CELL_GDS,BLACK_BOXES)
+stream = $(STREAMER) -rd def_file=$(1) -rd gds_file=$(2) -rd lef_names="$(3)" -rd gds_names="$(4)" \
+         -rd black_box_names="$(5)" -r flow/stream_gds.py > $(2:.gds=.log) 2>&1 \
+         || { tail -5 $(2:.gds=.log); rm -f $(2); exit 1; }; tail -2 $(2:.gds=.log)
