@@ -17,7 +17,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
-        check-final signoff-early cts route gds handoff signoff clean FORCE
+        check-final equivalence-final signoff-early cts route gds handoff signoff clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -168,6 +168,9 @@ check-floorplan-fault: $(BUILD)/4_place.odb
 
 equivalence: $(BUILD)/4_place.odb
 	$(call equivalence,$(BUILD)/equivalence,4_place,$(BUILD)/synth)
+
+equivalence-final: $(BUILD)/$(FINAL).odb
+	$(call equivalence,$(BUILD)/equivalence_final,$(FINAL),$(BUILD)/synth)
 
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_place.def --out build/signoff-early

@@ -263,3 +263,42 @@ proc check_macros {} {
         lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+
+# ============================================================================
+# Timing queries
+# ============================================================================
+
+# Clock arrival at a pin, the latest or the earliest over the loaded corners
+proc pin_arrival {iterm {edge max}} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_${edge}_rise]
+}
+
+proc iterm_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# Write-stage registers
+# The mean clock arrival of the registers at the start of every path into
+# an SRAM's inputs, and their count.
+proc write_stage_arrival {inst {edge max}} {
+    set cell   [get_cells [$inst getName]]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin name] ne "clk"} {
+            lappend inputs $pin
+        }
+    }
+    set total 0.0
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
+        set register [sta::sta_to_db_inst $start]
+        if {![is_flop $register]} {
+            continue
+        }
+        set total [expr {$total + [pin_arrival [$register findITerm CLK] $edge]}]
+        incr count
+    }
+    return [list [expr {$total / $count}] $count]
+}

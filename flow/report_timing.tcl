@@ -1,13 +1,49 @@
 # ============================================================================
-# report_timing.tcl : setup, sorter loop and constraint reports of a stage
+# report_timing.tcl : setup, hold, sorter loop and clock reports of a stage
 # ============================================================================
 
 source flow/setup.tcl
+source flow/queries.tcl
 
-set stage $::env(STAGE)
-load_stage $stage
-estimate_parasitics -placement
+# Stage
+# Placement is timed at SS with ideal clocks. From the clock tree on both
+# corners are loaded and clocks propagate; a routed stage reads its
+# extracted parasitics at each corner.
+set stage  $::env(STAGE)
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {[scan $stage %d] >= 5} {
+    set ::clock_tree_built 1
+    set corners {slow fast}
+} else {
+    set corners {slow}
+}
+load_stage $stage $corners
+if {$routed} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(SPEF)
+    }
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
 set report_file $report_dir/${stage}_timing.rpt
+
+proc corner_flag {corner} {
+    global corners
+    return [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+}
+
+# Worst slack over paths of any group
+proc worst_slack {paths} {
+    set worst NaN
+    foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "NaN" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
 
 # Lane registers
 # Registers whose instance name carries the lane number and the unit pattern.
@@ -23,14 +59,36 @@ proc lane_registers {lane pattern} {
     return $found
 }
 
-# Setup at SS
-# Clocks are ideal before the tree, with derates and uncertainty from the SDC.
-report_worst_slack -max -digits 1 > $report_file
-report_tns -digits 1 >> $report_file
-report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report_file
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report_file
+# ============================================================================
+# Setup and hold
+# ============================================================================
 
+# Setup at SS, hold at every loaded corner
+set summary [open $report_dir/${stage}_summary.rpt w]
+set setup_paths [find_timing_paths -path_delay max {*}[corner_flag slow] -group_path_count 1]
+set setup_tns   0.0
+foreach path [find_timing_paths -path_delay max {*}[corner_flag slow] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set setup_tns [expr {$setup_tns + [sta::time_sta_ui [$path slack]]}]
+}
+puts $summary [format "%-28s %10.1f ps" "setup WNS (slow)" [worst_slack $setup_paths]]
+puts $summary [format "%-28s %10.1f ps" "setup TNS (slow)" $setup_tns]
+foreach corner $corners {
+    set hold_paths [find_timing_paths -path_delay min {*}[corner_flag $corner] -group_path_count 1]
+    set failing    [find_timing_paths -path_delay min {*}[corner_flag $corner] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    puts $summary [format "%-28s %10.1f ps, %d ends failing" "hold WNS ($corner)" [worst_slack $hold_paths] [llength $failing]]
+}
+
+report_checks -path_delay max {*}[corner_flag slow] -group_path_count 10 -format end -digits 1 > $report_file
+report_checks -path_delay max {*}[corner_flag slow] -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report_file
+foreach corner $corners {
+    report_checks -path_delay min {*}[corner_flag $corner] -group_path_count 10 -format end -digits 1 >> $report_file
+    report_checks -path_delay min {*}[corner_flag $corner] -group_path_count 2 -fields {slew cap} -digits 1 >> $report_file
+}
+
+# ============================================================================
 # Sorter loop
+# ============================================================================
+
 set lanes {}
 foreach inst [macro_instances] {
     regexp $lane_pattern [$inst getName] -> lane
@@ -44,14 +102,80 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     if {![llength $registers]} {
         error "lane $lane has no sorter registers matching $sorter_pattern"
     }
-    set paths [find_timing_paths -path_delay max -from $registers -to $registers -group_path_count 1]
-    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-    puts $loop_file [format "lane %d  registers %5d  worst setup slack %8.1f ps" $lane [llength $registers] $slack]
-    report_checks -path_delay max -from $registers -to $registers -digits 1 >> $loop_paths
+    set line [format "lane %d  registers %5d  setup slow %7.1f ps" $lane [llength $registers] \
+        [worst_slack [find_timing_paths -path_delay max {*}[corner_flag slow] -from $registers -to $registers]]]
+    foreach corner $corners {
+        append line [format "  hold %s %7.1f ps" $corner \
+            [worst_slack [find_timing_paths -path_delay min {*}[corner_flag $corner] -from $registers -to $registers]]]
+    }
+    puts $loop_file $line
+    puts $summary [format "%-28s %s" "sorter loop" $line]
+    report_checks -path_delay max {*}[corner_flag slow] -from $registers -to $registers -digits 1 >> $loop_paths
 }
 close $loop_file
 
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Skew, latency and the slowest edge at any clock pin of a register, clock
+# gate or SRAM.
+if {[info exists ::clock_tree_built]} {
+    report_clock_skew -digits 1 >> $report_file
+    report_clock_latency -digits 1 >> $report_file
+    set worst_slew 0.0
+    set worst_pin  ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin  [get_full_name $pin]
+        }
+    }
+    puts $summary [format "%-28s %10.1f ps at %s" "clock pin slew (slow)" $worst_slew $worst_pin]
+
+    # SRAM clock lead
+    # How far each SRAM's clock runs ahead of its write-stage registers, late
+    # at the slow corner and early at the fast one.
+    foreach inst [macro_instances] {
+        set pin  [$inst findITerm clk]
+        set line [format "%-28s" "SRAM clock lead"]
+        foreach edge {max min} corner {slow fast} {
+            if {$corner in $corners} {
+                set registers [lindex [write_stage_arrival $inst $edge] 0]
+                append line [format "  %s %6.1f ps" $corner [expr {$registers - [pin_arrival $pin $edge]}]]
+            }
+        }
+        puts $summary "$line  [$inst getName]"
+    }
+}
+# Area
+# Cell area leaves out taps and fill; utilization counts cells and SRAMs
+# over the core.
+set cell_area  0.0
+set sram_area  0.0
+set cell_count 0
+foreach inst [[top_block] getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+set core [[top_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+puts $summary [format "%-28s %10d" "cells" $cell_count]
+puts $summary [format "%-28s %10.1f um2" "cell area" $cell_area]
+puts $summary [format "%-28s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
+close $summary
+
+# ============================================================================
 # Unit placement
+# ============================================================================
+
 # Where the registers of each lane and shared unit lie, as the median and the
 # 10 to 90 % range of their x and y.
 proc spread {values} {
@@ -88,12 +212,42 @@ foreach unit [lsort [dict keys $places]] {
 }
 close $unit_file
 
+# ============================================================================
 # Constraint coverage
+# ============================================================================
+
 # Any unconstrained endpoint, unclocked register or loop fails the stage.
+# Once clocks propagate, the layout tool's timer also lists every input port
+# that drives nothing as an unconstrained endpoint, which the sign-off timer
+# does not, so those ports alone are dropped from the findings.
+set unread {}
+foreach bterm [[top_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+        lappend unread [$bterm getName]
+    }
+}
 check_setup -verbose > $report_dir/${stage}_check_setup.rpt
 set findings [open $report_dir/${stage}_check_setup.rpt]
-set text     [string trim [read $findings]]
+set kept {}
+set listed {}
+set under_header 0
+foreach line [split [read $findings] \n] {
+    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} {
+        set under_header 1
+    } elseif {$under_header && [regexp {^\s+(\S+)$} $line -> name]} {
+        if {$name ni $unread} {
+            lappend listed $line
+        }
+    } elseif {[string trim $line] ne ""} {
+        set under_header 0
+        lappend kept $line
+    }
+}
 close $findings
-if {$text ne ""} {
-    error "check_setup finds unconstrained or unclocked parts:\n$text"
+if {[llength $listed]} {
+    set kept [concat [list "Unconstrained endpoints:"] $listed $kept]
+}
+if {[llength $kept]} {
+    error "check_setup finds unconstrained or unclocked parts:\n[join $kept \n]"
 }

@@ -36,6 +36,34 @@ proc chain_order {entries band} {
     return [concat $down $up]
 }
 
+# Chain order by clock leaf
+# Once the tree is built, the flops of each leaf net follow one another, so
+# that most links join flops of one leaf and need no hold buffer. The leaves
+# are ordered by their centres as flops are.
+proc leaf_order {entries band} {
+    set leaves {}
+    foreach entry $entries {
+        lassign $entry inst x y
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $entry
+    }
+    set centres {}
+    dict for {net members} $leaves {
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach member $members {
+            set x_sum [expr {$x_sum + [lindex $member 1]}]
+            set y_sum [expr {$y_sum + [lindex $member 2]}]
+        }
+        set count [llength $members]
+        lappend centres [list $net [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    }
+    set order {}
+    foreach centre [chain_order $centres $band] {
+        lappend order {*}[lsort -real -index 2 [dict get $leaves [lindex $centre 0]]]
+    }
+    return $order
+}
+
 # Nets
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -59,8 +87,9 @@ proc port_net {name} {
 
 # Stitch
 # Flops of each clock are parted into equal vertical strips, one a chain, in
-# the order of the chain numbers from west to east.
-proc stitch_chains {clock chains band} {
+# the order of the chain numbers from west to east. Stitching again replaces
+# every link of the earlier chains.
+proc stitch_chains {clock chains band {order_proc chain_order}} {
     global reset_ports
     set entries {}
     foreach inst [[top_block] getInsts] {
@@ -77,7 +106,7 @@ proc stitch_chains {clock chains band} {
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $total / $count}]
         set last  [expr {($part + 1) * $total / $count - 1}]
-        set order [chain_order [lrange $entries $first $last] $band]
+        set order [$order_proc [lrange $entries $first $last] $band]
         set chain [lindex $chains $part]
 
         # No chain may end on a synchronizer's first stage.

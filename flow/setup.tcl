@@ -12,21 +12,34 @@ set report_dir   $build_dir/reports
 file mkdir $report_dir
 
 # Kit views
-# Setup is timed at SS with LVT and SLVT cells; the SRAM has a typical view only.
-proc read_kit {} {
-    global lef_dir lib_dir sram_master
+# Setup is timed at SS and hold at SS and FF, with LVT and SLVT cells. The
+# SRAM has a typical view only, which both corners read.
+set corner_tags {slow SS fast FF}
+
+proc read_kit {{corners slow}} {
+    global lef_dir lib_dir sram_master corner_tags
     read_lef $lef_dir/asap7_tech_1x_201209.lef
     foreach vt {L SL} {
         read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     read_lef $lef_dir/$sram_master.lef
-    foreach tag {LVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
-        foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${tag}_SS_nldm_${date}.lib.gz
-        }
+    set corner_flag {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $lib_dir/$sram_master.lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_flag [list -corner $corner]
+        }
+        set tag [dict get $corner_tags $corner]
+        foreach vt {LVT SLVT} {
+            read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+            foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+                read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+            }
+        }
+        read_liberty {*}$corner_flag $lib_dir/$sram_master.lib
+    }
 }
 
 # Timing setup
@@ -39,9 +52,10 @@ proc read_timing_setup {} {
 }
 
 # Stage database
-proc load_stage {name} {
+# A stage loads the slow corner alone, or the corners that it names.
+proc load_stage {name {corners slow}} {
     global build_dir
-    read_kit
+    read_kit $corners
     read_db $build_dir/$name.odb
     read_timing_setup
 }

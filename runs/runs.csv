@@ -7,3 +7,12 @@ place-fixed-boxes,2026-12-25,3,placement,,37237,,-35.5,-35.5,,,,place_regions.rs
 place-unit-boxes,2026-12-25,3,placement,139725,37237,24264,33.1,0.0,,32,,place_regions.rst
 pdn-mesh-offset,2026-12-25,3,power grid,,,,,,,,,grid_mesh.rst
 pdn-mesh-gaps,2026-12-25,3,power grid,,,,,,,,,grid_mesh.rst
+place-lanes2,2026-12-25,2,placement,98800,25620,16815,16.2,0.0,,,,lanes2_layout.rst
+cts-location-chains,2026-12-25,2,clock tree,,25620,,25.3,0.0,11.2,,,cts_scan_hold.rst
+cts-leaf-chains,2026-12-25,2,clock tree,102611,25620,17353,24.4,0.0,9.9,,,cts_scan_hold.rst
+cts-sram-nearest-net,2026-12-25,2,clock tree,,25620,,,,,,,cts_sram_clock.rst
+route-no-port-buffers,2026-12-25,2,routing,103047,25620,17409,39.1,0.0,6.6,0,0,route_port_buffers.rst
+route-port-buffers,2026-12-25,2,routing,103294,25620,17409,44.8,0.0,7.7,0,0,route_port_buffers.rst
+equivalence-x-free,2026-12-25,2,routing,,25620,,,,,,,equivalence_x.rst
+equivalence-x-dont-care,2026-12-25,2,routing,,25620,,,,,,,equivalence_x.rst
+route-final,2026-12-25,2,routing,101993,25620,17342,56.4,0.0,4.2,0,0,route_port_buffers.rst

@@ -212,21 +212,28 @@ verdict [expr {![llength $stray]}] "no signal pins on the east or south edge or 
 
 lassign [split $signal_layers -] low_layer high_layer
 set top_signal [[$tech findLayer $high_layer] getRoutingLevel]
-set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-                lappend high [$net getName]
-                break
-            }
+# Signal wires are read from the DEF's NETS section, where each routed
+# segment starts with its layer.
+set high    {}
+set def     [open $::env(CHECK_DEF)]
+set in_nets 0
+set net     ""
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS [0-9]+} $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+            set net $name
+        }
+        if {[regexp {(?:ROUTED|NEW)\s+(M[0-9]+)} $line -> layer]
+            && [[$tech findLayer $layer] getRoutingLevel] > $top_signal && $net ni $high} {
+            lappend high $net
         }
     }
 }
+close $def
 verdict [expr {$high_layer eq "M7" && ![llength $high]}] "signal routing on $signal_layers, none above [lrange $high 0 4]"
 
 set supply_layers {}

@@ -18,4 +18,4 @@ gui::show [join [list \
     gui::fit \
     {gui::set_display_controls "Nets/Power" visible false} \
     {gui::set_display_controls "Nets/Ground" visible false} \
-    "save_image -resolution 0.1 $picture"] {; }] false
+    "save_image -resolution $::env(PICTURE_RESOLUTION) $picture"] {; }] false

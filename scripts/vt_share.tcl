@@ -9,11 +9,13 @@ if {$limit eq ""} {
 
 # Count
 # Cells of a Verilog netlist or of a DEF's components are counted by the
-# kit's Vt suffix; SRAM macros have none.
+# kit's Vt suffix; SRAM macros have none. Taps, fillers and decaps carry no
+# logic and are not counted.
 set file [open $netlist]
 set counts [dict create L 0 SL 0 R 0 SRAM 0]
 while {[gets $file line] >= 0} {
-    if {[regexp {^\s*(?:-\s+\S+\s+)?[A-Za-z0-9]+_ASAP7_75t_(L|SL|R|SRAM)\s} $line -> vt]} {
+    if {[regexp {^\s*(?:-\s+\S+\s+)?([A-Za-z0-9]+)_ASAP7_75t_(L|SL|R|SRAM)\s} $line -> cell vt]
+        && ![regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
         dict incr counts $vt
     }
 }

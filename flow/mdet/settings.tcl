@@ -92,3 +92,60 @@ set reset_ports       {rst_n hresetn}
 # Reports
 # The sorter loop is every path from and to the registers of a lane's sorter.
 set sorter_pattern    {*sorter*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clock wires
+# The platform prices clock wires at 51 ohm/um; the tree's trunks run on M5
+# at 19 ohm/um, so estimates take M5.
+set clock_wire_layer  M5
+
+# Tree
+# Skew and slew are in ps at the slow corner. The tree aims at 50 ps of slew
+# at register clock pins there, which keeps them under 60 ps at the typical
+# corner.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew    40
+set clock_max_slew    50
+
+# SRAM clocks
+# Each SRAM's clock pin is taken off the tree while it is built, then hung on
+# the register tree this many ps ahead of the registers that drive its
+# inputs. The lead is hold margin at the SRAM's inputs, which need 50 ps.
+set sram_clock_lead   40
+set sram_clock_window 10
+set sram_hang_buffer  BUFx6f_ASAP7_75t_L
+set sram_delay_buffer BUFx2_ASAP7_75t_L
+
+# Port buffer of scan_en
+set port_buffer       BUFx4_ASAP7_75t_L
+
+# Repair
+# Hold is repaired at both corners to this margin in ps, above the SDC's
+# uncertainty.
+set hold_margin       10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Track shares held back from global routing. Over an SRAM only M6 runs
+# east-west, and the lane's record paths cross its west SRAM there, so M6
+# keeps more of its tracks.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
+
+# Hold is repaired again on global routes, to this margin in ps.
+set route_hold_margin 5
+
+# Fill
+# Decaps and fillers come in both Vt flavours, since a gap between SLVT cells
+# takes SLVT fill.
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
