@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile : unit benches of the lane and shared units
+# ============================================================================
+ROOT     := $(abspath ../..)
+BUILD    := $(ROOT)/build/lane
+VERILATE := verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style
+ICG      := $(ROOT)/rtl/mdet_icg.v $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.v
+
+SEED     ?= 1
+BATCHES  ?= 200
+
+RTL_LANE := $(ROOT)/rtl/mdet_lane.v $(ROOT)/rtl/mdet_sorter.v $(ROOT)/rtl/mdet_enum.v \
+            $(ROOT)/rtl/mdet_resid.v $(ROOT)/rtl/mdet_sram.v \
+            $(ROOT)/rtl/models/fakeram7_64x256.v $(ICG)
+
+.PHONY: unit sorter enum lane unpack ahb llr
+
+unit: sorter enum lane unpack ahb llr
+
+sorter:
+	$(VERILATE) --top-module sorter_tb -Mdir $(BUILD)/sorter sorter_tb.sv $(ROOT)/rtl/mdet_sorter.v $(ICG)
+	$(BUILD)/sorter/Vsorter_tb | tee $(BUILD)/sorter.log
+	grep -q "^UNIT PASS" $(BUILD)/sorter.log
+
+enum:
+	$(VERILATE) --top-module enum_tb -Mdir $(BUILD)/enum enum_tb.sv $(ROOT)/rtl/mdet_enum.v $(ICG)
+	$(BUILD)/enum/Venum_tb | tee $(BUILD)/enum.log
+	grep -q "^UNIT PASS" $(BUILD)/enum.log
+
+# Random power-up state and unknowns, so that a register judged before its
+# valid bit shows. The second run resets the lane in mid-traffic.
+lane:
+	mkdir -p $(BUILD)/cases
+	python3 lane_cases.py $(BUILD)/cases $(SEED) $(BATCHES)
+	$(VERILATE) --x-initial unique --x-assign unique --top-module lane_tb -Mdir $(BUILD)/lane lane_tb.sv $(RTL_LANE)
+	$(BUILD)/lane/Vlane_tb +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases +batches=$(BATCHES) | tee $(BUILD)/lane.log
+	grep -q "^UNIT PASS" $(BUILD)/lane.log
+	$(BUILD)/lane/Vlane_tb +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases +batches=$(BATCHES) +reset_at=2345 | tee $(BUILD)/lane_reset.log
+	grep -q "^UNIT PASS" $(BUILD)/lane_reset.log
+
+# Shared units, each against its own hand-worked cases
+SHARED := $(ROOT)/rtl/mdet_sync.v $(ROOT)/rtl/mdet_rst_sync.v $(ROOT)/tb/models/AO22x1_ASAP7_75t_L.v
+
+unpack:
+	$(VERILATE) --timescale 1ns/1ps --top-module mdet_unpack_tb -Mdir $(BUILD)/unpack mdet_unpack_tb.sv \
+	    $(ROOT)/rtl/mdet_unpack.v $(ROOT)/rtl/mdet_rfile.v $(SHARED)
+	$(BUILD)/unpack/Vmdet_unpack_tb | tee $(BUILD)/unpack.log
+	grep -q "^BENCH PASS" $(BUILD)/unpack.log
+
+ahb:
+	$(VERILATE) --timescale 1ns/1ps --top-module mdet_ahb_tb -Mdir $(BUILD)/ahb mdet_ahb_tb.sv $(ROOT)/rtl/mdet_ahb.v $(SHARED)
+	$(BUILD)/ahb/Vmdet_ahb_tb | tee $(BUILD)/ahb.log
+	grep -q "^BENCH PASS" $(BUILD)/ahb.log
+
+llr:
+	$(VERILATE) --timescale 1ns/1ps --top-module mdet_llr_tb -Mdir $(BUILD)/llr mdet_llr_tb.sv $(ROOT)/rtl/mdet_llr.v $(ICG)
+	$(BUILD)/llr/Vmdet_llr_tb | tee $(BUILD)/llr.log
+	grep -q "^BENCH PASS" $(BUILD)/llr.log
