@@ -271,3 +271,18 @@ enumerator hold 6,480 (36 entries of sorted children and a residual), the
 sorter banks 1,370 and each record path 1,000. The sorter loop is a 20-bit
 compare fanned out to 11 entries and a one-place shift, with no multiplier
 or SRAM access, and closed with 72 ps or more of setup slack at placement.
+
+9 Clock tree and routing
+========================
+
+The tree builder makes the ``clk`` and ``hclk`` trees below the lane, bank,
+set and queue clock gates, with bounded skew and clock wires priced on M5.
+The SRAM clock pins are taken off the tree before it is built and are then
+hung on the register tree, each through a buffer beside its pin, at the net
+whose arrival puts the SRAM 25 to 44 ps (SS) ahead of its write-stage
+registers, so that the SRAM's 50 ps hold is met at FF without buffers on its
+inputs (review finding DR-13). The scan chains are stitched again after the
+tree, leaf by leaf, which cut hold repair from over 21,000 buffers to about
+1,950. Every port gets a buffer. Global routing keeps 90% of the M6 tracks,
+the only east-west layer over a mirrored SRAM (DR-14), and the route then
+has no overflow and no router violation (run ``route-final``).
