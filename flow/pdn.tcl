@@ -35,8 +35,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cuts above M6 are spread wider than the via rule's default, since the
-# kit's spacing rule for V6 and V8 cuts is wider than pdngen assumes.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# kit's spacing rule for V6 and V8 cuts is wider than pdngen assumes. The
+# stack from M5 to M8 keeps four rows of cuts, because its M6 landing under
+# a full-width M8 strap would be 1.5 um tall, over the 640 nm that the
+# rules allow for M6.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
