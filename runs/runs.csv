@@ -16,3 +16,5 @@ route-port-buffers,2026-12-25,2,routing,103294,25620,17409,44.8,0.0,7.7,0,0,rout
 equivalence-x-free,2026-12-25,2,routing,,25620,,,,,,,equivalence_x.rst
 equivalence-x-dont-care,2026-12-25,2,routing,,25620,,,,,,,equivalence_x.rst
 route-final,2026-12-25,2,routing,101993,25620,17342,56.4,0.0,4.2,0,0,route_port_buffers.rst
+signoff-1,2026-12-25,2,sign-off,103294,25620,17409,44.8,0.0,7.7,0,176,signoff_first.rst
+signoff-2,2026-12-25,2,sign-off,101993,25620,17342,56.4,0.0,4.2,0,187,signoff_first.rst
