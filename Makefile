@@ -178,11 +178,16 @@ signoff-early: $(BUILD)/4_place.odb
 ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Sign-off
 # ----------------------------------------------------------------------------
 
+# Every stage from a clean checkout, the whole sign-off and the own checks;
+# the target fails if either fails.
 signoff:
-	@echo "$@: this stage of the flow is not written yet"; exit 1
+	$(MAKE) gds handoff
+	@signoff run signoff/$(BLOCK).toml -j 4 --out build/signoff/$(BLOCK); status=$$?; \
+	$(MAKE) --no-print-directory own-checks PARASITICS=build/signoff/$(BLOCK)/parasitics; own=$$?; \
+	test $$status -eq 0 && test $$own -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -9,30 +9,35 @@ two 64x256 SRAMs in each detector lane. `LANES` is 2, the lane count whose
 first synthesis came nearest 50,000 cells, so the block accepts one vector
 every 48 cycles (20.5 M vectors/s).
 
-![Placed layout](doc/images/mdet_placed.png)
+![Routed layout](doc/images/mdet_layout_small.png)
 
-The block is **not signed off**: the layout has been taken through
-placement and the clock tree, and routing and the full sign-off run are
-open (`signoff/pending`).
+The block is **not signed off**. The whole sign-off run `signoff-2` passed
+27 checks and failed two: drc (M6.W.2, 187 markers from the power grid's
+via stacks, fixed in the grid script since and not yet confirmed by a whole
+run) and record (no run recorded yet). The open items stand in
+`signoff/pending`. RTL freeze is declared at commit 32ed35e: from there an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/runs.csv`).
+Figures come from the runs named in the last column (`runs/runs.csv`,
+`runs/signoff_report_excerpt.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact with the model | 11 of 11 bench runs pass | `signoff --only design,bench`, commit e3e6675 |
-| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles | bench run `workload` |
+| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-2` (bench, gatesim) |
+| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-2` (goals) |
 | Lanes | 2 to 4, nearest 50,000 cells | 2 (93,706 cells; 3: 132,504; 4: 175,072) | `synth-lanes*` |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 5 survivors listed | `signoff --only mutants` |
-| Coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| Core clock setup at SS, placed | WNS >= -51 ps | +16.2 ps | `place-lanes2` |
-| Sorter loop setup at SS, placed | no exception, >= 0 | lane 0 +72.0 ps, lane 1 +104.5 ps | `place-lanes2` |
-| Outline | about 1.5:1, long edge west, 53% | core 168.372 x 252.450 um, 53.02% | `place-lanes2` |
-| SLVT share | at most 25% | 6.2% (synthesis) | `synth-lanes2` |
-| Hold at SS and FF, routed | >= 0 | open | |
-| Static IR drop | 3% a rail | open | |
-| DRC, LVS | clean | open | |
+| Mutants, coverage | sign-off bars | passed, 2 survivors listed | `signoff-2` |
+| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.4 ps (both modes) | `signoff-2` (slack) |
+| Hold at SS and FF, routed | >= 0 | SS +22.8 ps, FF +4.2 ps | `signoff-2` (slack) |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +135.0, lane 1 +139.2 ps; hold FF +11.3, +10.8 ps | `route-final` |
+| Outline | about 1.5:1, long edge west, 53% | core 168.372 x 252.450 um, 53.0% after the scan swap | `route-final` |
+| SLVT share | at most 25% | 3.9% | `route-final` |
+| Static IR drop | 3% a rail, 3 mW an SRAM | 1.04% (7.2 mV) | `signoff-2` (ir) |
+| Clock skew, clock-pin slew | sign-off bars | 38.8 ps, 36.7 ps | `signoff-2` (clocks) |
+| Routing, LVS, crossings, equivalence | clean | passed | `signoff-2` |
+| DRC | no marker beyond a stock block's | 187 M6.W.2 markers, grid fix pending a whole run | `signoff-2` (drc) |
 
 ## Using the repository
 
