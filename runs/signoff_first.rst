@@ -54,5 +54,29 @@ Checks failed             7             2
 ========================= ============= =============
 
 The via stacks now keep four rows of cuts (``flow/pdn.tcl``), which gives a
-396 nm M6 landing. The drc deck has not yet run on that layout in a whole
-run, and no run has yet been made with ``--record``.
+396 nm M6 landing.
+
+3 Run signoff-3
+===============
+
+A partial run (``--only drc,ir,grid,routing,lvs,slack``) on the layout with
+the fixed via stacks passed all six checks. The other checks were not run
+on this layout, and no run has yet been made with ``--record``.
+
+::
+
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  slack        36 of 36 items passed, 776 s
+    PASS  routing      6 of 6 items passed, 1079 s
+    PASS  ir           2 of 2 items passed, 1252 s
+    PASS  drc          3 of 3 items passed, 1718 s
+    figures: setup_slack_ns=0.05673 hold_slack_ns=0.005041
+
+========================= ============= =============
+Figure                    signoff-2     signoff-3
+========================= ============= =============
+Setup slack, worst mode   +56.4 ps      +56.7 ps
+Hold slack, FF            +4.2 ps       +5.0 ps
+M6.W.2 markers (sampled)  187           0
+========================= ============= =============

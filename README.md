@@ -12,11 +12,13 @@ every 48 cycles (20.5 M vectors/s).
 ![Routed layout](doc/images/mdet_layout_small.png)
 
 The block is **not signed off**. The whole sign-off run `signoff-2` passed
-27 checks and failed two: drc (M6.W.2, 187 markers from the power grid's
-via stacks, fixed in the grid script since and not yet confirmed by a whole
-run) and record (no run recorded yet). The open items stand in
-`signoff/pending`. RTL freeze is declared at commit 32ed35e: from there an
-RTL change needs a reason from a report, a review or a failing test.
+27 checks and failed drc (187 M6.W.2 markers from the power grid's via
+stacks) and record (no run recorded yet). The via stacks were fixed, and
+the partial run `signoff-3` on the fixed layout passed drc, IR, grid,
+routing, LVS and slack; a whole run on that layout, made with `--record`,
+is still to come. The open items stand in `signoff/pending`. RTL freeze is
+declared at commit 32ed35e: from there an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -29,15 +31,15 @@ Figures come from the runs named in the last column (`runs/runs.csv`,
 | Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-2` (goals) |
 | Lanes | 2 to 4, nearest 50,000 cells | 2 (93,706 cells; 3: 132,504; 4: 175,072) | `synth-lanes*` |
 | Mutants, coverage | sign-off bars | passed, 2 survivors listed | `signoff-2` |
-| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.4 ps (both modes) | `signoff-2` (slack) |
-| Hold at SS and FF, routed | >= 0 | SS +22.8 ps, FF +4.2 ps | `signoff-2` (slack) |
+| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (both modes) | `signoff-3` (slack) |
+| Hold at SS and FF, routed | >= 0 | FF +5.0 ps (SS +22.8 ps in `signoff-2`) | `signoff-3` (slack) |
 | Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +135.0, lane 1 +139.2 ps; hold FF +11.3, +10.8 ps | `route-final` |
 | Outline | about 1.5:1, long edge west, 53% | core 168.372 x 252.450 um, 53.0% after the scan swap | `route-final` |
 | SLVT share | at most 25% | 3.9% | `route-final` |
-| Static IR drop | 3% a rail, 3 mW an SRAM | 1.04% (7.2 mV) | `signoff-2` (ir) |
+| Static IR drop | 3% a rail, 3 mW an SRAM | passed; 1.04% (7.2 mV) before the via-stack fix | `signoff-3`, `signoff-2` (ir) |
 | Clock skew, clock-pin slew | sign-off bars | 38.8 ps, 36.7 ps | `signoff-2` (clocks) |
 | Routing, LVS, crossings, equivalence | clean | passed | `signoff-2` |
-| DRC | no marker beyond a stock block's | 187 M6.W.2 markers, grid fix pending a whole run | `signoff-2` (drc) |
+| DRC | no marker beyond a stock block's | passed (187 M6.W.2 markers before the via-stack fix) | `signoff-3` (drc) |
 
 ## Using the repository
 
