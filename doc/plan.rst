@@ -215,17 +215,20 @@ and runs both clocks at 100 MHz.
 ===========
 
 The outline is sized at 53% starting utilization, taken as standard-cell
-area after the scan swap plus SRAM area over core area, on the ``LANES`` = 2
-netlist of run ``place-lanes2``:
+area after the scan swap plus SRAM area over core area. It was first derived
+on the ``LANES`` = 2 netlist of run ``place-lanes2`` (core 168.372 x
+252.450 um), then again on the netlist of the RTL freeze (run
+``route-final``), and frozen at that size:
 
 =============================== ==================
 Quantity                        Value
 =============================== ==================
-Standard cells after the swap   16,312.6 um2
+Standard cells after the swap   16,214.9 um2
 SRAMs (4 x 33.25 x 46.8 um)     6,224.4 um2
-Core at 53%                     42,522.7 um2
-Core, width x height            168.372 x 252.450 um
-Die, with a 2.16 um margin      172.692 x 256.770 um
+Core at 53%                     42,338.3 um2
+Core, width x height            167.994 x 251.910 um (42,319.4 um2)
+Die, with a 2.16 um margin      172.314 x 256.230 um (44,152.0 um2)
+Start utilization               53.02%
 =============================== ==================
 
 The long edge is on the west. The west edge carries, from its south end,
@@ -237,7 +240,7 @@ edges carry no pins.
 The shared units lie in a west column next to their pins: the unpacker
 along the input pins, the R file above it, the LLR generator along the
 output pins and the register block in the north-west corner. The two lanes
-are horizontal bands of 126.2 um, lane 0 in the south. Each lane's SRAMs lie
+are horizontal bands of 126.0 um, lane 0 in the south. Each lane's SRAMs lie
 against the core's south (lane 0) or north (lane 1) edge, so that no short
 row is cut off beside them; the west SRAM is mirrored (MY) and the east one
 sits at the east edge unmirrored, so both pin edges face the record paths

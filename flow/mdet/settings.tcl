@@ -17,9 +17,10 @@ set func_sdc          constraints/mdet_func.sdc
 set start_utilization 0.53
 set height_over_width 1.5
 set core_margin       2.16
-# Core width and height in um once the outline is frozen; empty while the
-# floorplan derives them from the netlist.
-set frozen_core       {}
+# Core width and height in um. The outline was derived at the start
+# utilization above from the netlist of the RTL freeze and is now frozen, so
+# that later netlists keep it; the floorplan report gives the utilization.
+set frozen_core       {167.994 251.910}
 
 # SRAMs
 # Each lane is a band with its two SRAMs in the east part, facing each other

@@ -34,7 +34,7 @@ Figures come from the runs named in the last column (`runs/runs.csv`,
 | Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (both modes) | `signoff-3` (slack) |
 | Hold at SS and FF, routed | >= 0 | FF +5.0 ps (SS +22.8 ps in `signoff-2`) | `signoff-3` (slack) |
 | Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +135.0, lane 1 +139.2 ps; hold FF +11.3, +10.8 ps | `route-final` |
-| Outline | about 1.5:1, long edge west, 53% | core 168.372 x 252.450 um, 53.0% after the scan swap | `route-final` |
+| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `route-final` |
 | SLVT share | at most 25% | 3.9% | `route-final` |
 | Static IR drop | 3% a rail, 3 mW an SRAM | passed; 1.04% (7.2 mV) before the via-stack fix | `signoff-3`, `signoff-2` (ir) |
 | Clock skew, clock-pin slew | sign-off bars | 38.8 ps, 36.7 ps | `signoff-2` (clocks) |
