@@ -11,14 +11,13 @@ every 48 cycles (20.5 M vectors/s).
 
 ![Routed layout](doc/images/mdet_layout_small.png)
 
-The block is **not signed off**. The whole sign-off run `signoff-2` passed
-27 checks and failed drc (187 M6.W.2 markers from the power grid's via
-stacks) and record (no run recorded yet). The via stacks were fixed, and
-the partial run `signoff-3` on the fixed layout passed drc, IR, grid,
-routing, LVS and slack; a whole run on that layout, made with `--record`,
-is still to come. The open items stand in `signoff/pending`. RTL freeze is
-declared at commit 32ed35e: from there an RTL change needs a reason from a
-report, a review or a failing test.
+The block is **not signed off** yet. The whole sign-off run `signoff-4`,
+made with `--record` on the frozen outline, passed 28 checks; its only
+failure was record, since a recording run compares nothing and its pending
+row was then removed. The project's own checks passed on the same layout.
+The open items stand in `signoff/pending`. RTL freeze is declared at commit
+32ed35e: from there an RTL change needs a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
@@ -27,19 +26,19 @@ Figures come from the runs named in the last column (`runs/runs.csv`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-2` (bench, gatesim) |
-| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-2` (goals) |
+| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-4` (bench, gatesim) |
+| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-4` (goals) |
 | Lanes | 2 to 4, nearest 50,000 cells | 2 (93,706 cells; 3: 132,504; 4: 175,072) | `synth-lanes*` |
-| Mutants, coverage | sign-off bars | passed, 2 survivors listed | `signoff-2` |
-| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (both modes) | `signoff-3` (slack) |
-| Hold at SS and FF, routed | >= 0 | FF +5.0 ps (SS +22.8 ps in `signoff-2`) | `signoff-3` (slack) |
-| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +135.0, lane 1 +139.2 ps; hold FF +11.3, +10.8 ps | `route-final` |
-| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `route-final` |
-| SLVT share | at most 25% | 3.9% | `route-final` |
-| Static IR drop | 3% a rail, 3 mW an SRAM | passed; 1.04% (7.2 mV) before the via-stack fix | `signoff-3`, `signoff-2` (ir) |
-| Clock skew, clock-pin slew | sign-off bars | 38.8 ps, 36.7 ps | `signoff-2` (clocks) |
-| Routing, LVS, crossings, equivalence | clean | passed | `signoff-2` |
-| DRC | no marker beyond a stock block's | passed (187 M6.W.2 markers before the via-stack fix) | `signoff-3` (drc) |
+| Mutants, coverage | sign-off bars | 96.7% and 95.0% of mutants, 2 survivors listed; lines 99.87%, branches 99.74% | `signoff-4` |
+| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,764.6 ps (shift) | `signoff-4` (slack) |
+| Hold at SS and FF, routed | >= 0 | SS +16.4 ps, FF +5.0 ps (both modes) | `signoff-4` (slack) |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +147.6, lane 1 +147.8 ps; hold FF +23.2, +23.4 ps | `signoff-4` (own check) |
+| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `signoff-4` |
+| SLVT share | at most 25% | 3.86% | `signoff-4` (own check) |
+| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.29% (9.06 mV), VSS 1.18% | `signoff-4` (ir) |
+| Clock skew, clock-pin slew | sign-off bars | 39.6 ps, 37.6 ps at TT | `signoff-4` (clocks) |
+| Routing, LVS, crossings, equivalence | clean | passed | `signoff-4` |
+| DRC | no marker beyond a stock block's | passed, 0 judged markers | `signoff-4` (drc) |
 
 ## Using the repository
 
