@@ -61,8 +61,9 @@ DR-15  Merging two runs from the centre cannot      serious  Each parent's child
 DR-16  An asynchronous reset edge reaches           serious  Both edges of each reset synchronized by     bench runs ``core_reset``,
        ``in_ready`` and synchronous logic at an              plain flops; reset lengths include the       ``fabric_reset``
        arbitrary time                                        latency
-DR-17  After a core reset in mid-batch a vector     serious  A core reset ends the source's batch, and    bench run ``core_reset`` (resets at every
-       beat is parsed as a header                            the first beat after it is a header          beat position)
+DR-17  After a core reset in mid-batch a vector     serious  A core reset ends the source's batch, and    bench run ``core_reset`` (six resets at
+       beat is parsed as a header                            the first beat after it is a header          random points in mid-traffic, not at
+                                                                                                          every beat position)
 DR-18  A later vector overtakes an earlier one      serious  Output buffer entries reserved at            bench runs ``sizes``, ``backpressure``
        when its slot turns over sooner                       acceptance and drained in that order
 DR-19  Two residual registers cannot supply a       serious  One residual register per parent, the rest   bench run ``workload`` (last pop of a turn
