@@ -11,11 +11,13 @@ every 48 cycles (20.5 M vectors/s).
 
 ![Routed layout](doc/images/mdet_layout_small.png)
 
-The block is **not signed off** yet. The whole sign-off run `signoff-4`,
-made with `--record` on the frozen outline, passed 28 checks; its only
-failure was record, since a recording run compares nothing and its pending
-row was then removed. The project's own checks passed on the same layout.
-The open items stand in `signoff/pending`. RTL freeze is declared at commit
+The block is **signed off**: `make signoff` from a clean checkout of commit
+5cf0685 (run `signoff-5`) rebuilt every stage, gave `SIGNOFF PASS mdet: 29
+passed` and passed every one of the project's own checks. One target is
+not met: the block has 92,397 cells by sign-off's count, about 1.85 times
+the specification's 50,000, even at the smallest lane count; the locked
+planned size of 100,000 cells lets the size check pass. That and the other
+open items stand in `signoff/pending` and below. RTL freeze is declared at commit
 32ed35e: from there an RTL change needs a reason from a report, a review or
 a failing test.
 
@@ -26,19 +28,33 @@ Figures come from the runs named in the last column (`runs/runs.csv`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-4` (bench, gatesim) |
-| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-4` (goals) |
+| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-5` (bench, gatesim) |
+| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-5` (goals) |
 | Lanes | 2 to 4, nearest 50,000 cells | 2 (93,706 cells; 3: 132,504; 4: 175,072) | `synth-lanes*` |
-| Mutants, coverage | sign-off bars | 96.7% and 95.0% of mutants, 2 survivors listed; lines 99.87%, branches 99.74% | `signoff-4` |
-| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,764.6 ps (shift) | `signoff-4` (slack) |
-| Hold at SS and FF, routed | >= 0 | SS +16.4 ps, FF +5.0 ps (both modes) | `signoff-4` (slack) |
-| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +147.6, lane 1 +147.8 ps; hold FF +23.2, +23.4 ps | `signoff-4` (own check) |
-| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `signoff-4` |
-| SLVT share | at most 25% | 3.86% | `signoff-4` (own check) |
-| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.29% (9.06 mV), VSS 1.18% | `signoff-4` (ir) |
-| Clock skew, clock-pin slew | sign-off bars | 39.6 ps, 37.6 ps at TT | `signoff-4` (clocks) |
-| Routing, LVS, crossings, equivalence | clean | passed | `signoff-4` |
-| DRC | no marker beyond a stock block's | passed, 0 judged markers | `signoff-4` (drc) |
+| Mutants, coverage | sign-off bars | 96.7% and 95.0% of mutants, 2 survivors listed; lines 99.87%, branches 99.74% | `signoff-5` |
+| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,764.6 ps (shift) | `signoff-5` (slack) |
+| Hold at SS and FF, routed | >= 0 | SS +16.4 ps, FF +5.0 ps (both modes) | `signoff-5` (slack) |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +147.6, lane 1 +147.8 ps; hold FF +23.2, +23.4 ps | `signoff-5` (own check) |
+| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `signoff-5` |
+| SLVT share | at most 25% | 3.86% | `signoff-5` (own check) |
+| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.29% (9.06 mV), VSS 1.18% | `signoff-5` (ir) |
+| Clock skew, clock-pin slew | sign-off bars | 39.6 ps, 37.6 ps at TT | `signoff-5` (clocks) |
+| Routing, LVS, crossings, equivalence | clean | passed | `signoff-5` |
+| DRC | no marker beyond a stock block's | passed, 0 judged markers | `signoff-5` (drc) |
+
+## Open items and known weaknesses
+
+- Size: 92,397 cells against about 50,000 (`signoff/pending`, row
+  `lock-cells`). The enumerator's three parent sets hold 6,480 flops a
+  lane; `LANES` = 2 is the nearest count the specification allows.
+- Mutants: two survivors of the default draw, an enumerator entry's
+  written symbol bit (lane 1, set 2, entry 9) and a sorter entry's valid
+  bit (lane 0, bank 0, entry 3).
+- The `core_reset` bench run resets at six random points in mid-traffic,
+  not at every beat position.
+- `mdet_llr` reads a 6-entry array with a 3-bit index, which is out of
+  range only in unreachable states; the equivalence proof takes the
+  unknown value there as a don't-care.
 
 ## Using the repository
 
