@@ -203,6 +203,50 @@ def saturated_batch(rng, mod):
     return batch(rng, 6, mod, r=r, vectors=vectors)
 
 
+def sixth_child_batch(rng):
+    """64-QAM: parent 9 keeps eight tied children at levels 5, 3 and 1.
+
+    Every diagonal below level 7 is zero, so all children of a parent tie
+    and the sixth one popped is symbol 5. Two entries tie at level 7, and
+    their children fill places 0 to 7 and 8 to 11 of level 6. At levels 5,
+    3 and 1 only parent 9, child 1 of the second group, sees a small
+    residual. At levels 4, 2 and 0 parents 4 and 5 tie in the same way, so
+    symbol 5 of the level above decides the paths below it and the LLRs.
+    The three levels use all three parent sets, whatever turn the vector
+    starts in.
+    """
+    pam      = lambda symbol: model.pam_value(symbol, 2)
+    coupling = 2 * rng.randrange(150, 251)
+    diagonal = 2 * rng.randrange(100, 301)
+    jitter   = coupling // 4
+
+    r = [[0] * 8 for _ in range(8)]
+    r[7][7] = diagonal
+    for level in (5, 3, 1):
+        r[level][level + 1] = coupling
+        r[level][level + 2] = coupling // 2
+    for level in (4, 2, 0):
+        r[level][level + 1] = coupling
+
+    vectors = []
+    for _ in range(12):
+        first = rng.randrange(7)
+        y = [0] * 8
+        y[7] = diagonal * (pam(first) + pam(first + 1)) // 2
+        y[5] = coupling * pam(1) + coupling // 2 * pam(first + 1) + rng.randrange(-jitter, jitter + 1)
+        for level in (3, 1):
+            y[level] = coupling * pam(1) + coupling // 2 * pam(5) + rng.randrange(-jitter, jitter + 1)
+        for level in (4, 2, 0):
+            y[level] = coupling * (pam(4) + pam(5)) // 2
+        found = model.detect(r, y, 2)
+        for level in (5, 3, 1):
+            children = [child for child in found.levels[7 - level] if child.parent == 9]
+            if len(children) != 8 or children[5].symbol != 5:
+                raise RuntimeError("parent 9 lost its tied children at level %d" % level)
+        vectors.append(y)
+    return batch(rng, 12, 2, r=r, vectors=vectors)
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -234,6 +278,8 @@ def ties(rng):
     beats += searched_batch(rng, late_parent, False)
     for parent in range(8, 12):
         beats += full_parent_batches(rng, parent, 24)
+    for _ in range(2):
+        beats += sixth_child_batch(rng)
     return [("beats", beats)]
 
 
