@@ -247,6 +247,57 @@ def sixth_child_batch(rng):
     return batch(rng, 12, 2, r=r, vectors=vectors)
 
 
+def zero_channel_batch(rng, count):
+    """64-QAM with R = 0: every child has distance 0 at every level."""
+    r = [[0] * 8 for _ in range(8)]
+    vectors = [[rng.randrange(-15, 16) for _ in range(8)] for _ in range(count)]
+    return batch(rng, count, 2, r=r, vectors=vectors)
+
+
+def four_parent_batch(rng, count, mod):
+    """16-QAM or QPSK: parent 0 runs out first at the level with four parents.
+
+    That level is 6 for 16-QAM and 5 for QPSK. Parent 0 is far ahead of the
+    other three, so its children are popped first and the bank then pops
+    with three valid entries. An offset of 6000 to 7000 LSBs in y at that
+    level puts every real candidate above 29000, far above the distance-0
+    keys that the zero-channel batches leave in the bank's unused entries.
+    A stale entry that turned valid would then be popped ahead of a real
+    survivor.
+    """
+    size  = model.LEVEL_SIZE[mod]
+    first = 6 if mod == 1 else 5
+
+    r = [[0] * 8 for _ in range(8)]
+    if mod == 1:
+        r[7][7] = rng.randrange(1400, 1801)
+        r[6][6] = rng.randrange(40, 81)
+    else:
+        r[7][7] = rng.randrange(1000, 1401)
+        r[6][6] = rng.randrange(1000, 1401)
+        r[5][5] = rng.randrange(40, 81)
+    for level in range(first):
+        r[level][level] = rng.randrange(100, 400)
+        for j in range(level + 1, 8):
+            r[level][j] = rng.randrange(-100, 101)
+
+    vectors = []
+    for _ in range(count):
+        y = [0] * 8
+        for level in range(first + 1, 8):
+            y[level] = r[level][level] * model.pam_value(rng.randrange(size), mod)
+        offset = rng.choice([-1, 1]) * rng.randrange(6000, 7001)
+        y[first] = r[first][first] * model.pam_value(rng.randrange(size), mod) + offset
+        for level in range(first):
+            y[level] = rng.randrange(-1500, 1501)
+        found = model.detect(r, y, mod)
+        survivors = found.levels[7 - first]
+        if any(child.parent != 0 for child in survivors[:size]):
+            raise RuntimeError("parent 0 is not popped first at level %d" % first)
+        vectors.append(y)
+    return batch(rng, count, mod, r=r, vectors=vectors)
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -280,6 +331,10 @@ def ties(rng):
         beats += full_parent_batches(rng, parent, 24)
     for _ in range(2):
         beats += sixth_child_batch(rng)
+    for _ in range(10):
+        for mod in [1, 0]:
+            beats += zero_channel_batch(rng, 3)
+            beats += four_parent_batch(rng, 2, mod)
     return [("beats", beats)]
 
 
