@@ -21,3 +21,4 @@ signoff-2,2026-12-25,2,sign-off,101993,25620,17342,56.4,0.0,4.2,0,187,signoff_fi
 signoff-3,2026-12-25,2,sign-off (partial),,25620,,56.7,0.0,5.0,0,0,signoff_first.rst
 signoff-4,2026-12-25,2,sign-off,101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
 signoff-5,2026-12-25,2,sign-off (clean checkout),101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
+signoff-6,2026-12-25,2,sign-off (clean checkout),101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst

@@ -12,7 +12,7 @@ every 48 cycles (20.5 M vectors/s).
 ![Routed layout](doc/images/mdet_layout_small.png)
 
 The block is **signed off**: `make signoff` from a clean checkout of commit
-5cf0685 (run `signoff-5`) rebuilt every stage, gave `SIGNOFF PASS mdet: 29
+df2b2ed (run `signoff-6`) rebuilt every stage, gave `SIGNOFF PASS mdet: 29
 passed` and passed every one of the project's own checks. One target is
 not met: the block has 92,397 cells by sign-off's count, about 1.85 times
 the specification's 50,000, even at the smallest lane count; the locked
@@ -28,28 +28,28 @@ Figures come from the runs named in the last column (`runs/runs.csv`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-5` (bench, gatesim) |
-| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-5` (goals) |
+| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-6` (bench, gatesim) |
+| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-6` (goals) |
 | Lanes | 2 to 4, nearest 50,000 cells | 2 (93,706 cells; 3: 132,504; 4: 175,072) | `synth-lanes*` |
-| Mutants, coverage | sign-off bars | 96.7% and 95.0% of mutants, 2 survivors listed; lines 99.87%, branches 99.74% | `signoff-5` |
-| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,764.6 ps (shift) | `signoff-5` (slack) |
-| Hold at SS and FF, routed | >= 0 | SS +16.4 ps, FF +5.0 ps (both modes) | `signoff-5` (slack) |
-| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +147.6, lane 1 +147.8 ps; hold FF +23.2, +23.4 ps | `signoff-5` (own check) |
-| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `signoff-5` |
-| SLVT share | at most 25% | 3.86% | `signoff-5` (own check) |
-| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.29% (9.06 mV), VSS 1.18% | `signoff-5` (ir) |
-| Clock skew, clock-pin slew | sign-off bars | 39.6 ps, 37.6 ps at TT | `signoff-5` (clocks) |
-| Routing, LVS, crossings, equivalence | clean | passed | `signoff-5` |
-| DRC | no marker beyond a stock block's | passed, 0 judged markers | `signoff-5` (drc) |
+| Mutants, coverage | sign-off bars | 100% and 100% of mutants, no survivor; lines 99.87%, branches 99.74% | `signoff-6` |
+| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,764.6 ps (shift) | `signoff-6` (slack) |
+| Hold at SS and FF, routed | >= 0 | SS +16.4 ps, FF +5.0 ps (both modes) | `signoff-6` (slack) |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +147.6, lane 1 +147.8 ps; hold FF +23.2, +23.4 ps | `signoff-6` (own check) |
+| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `signoff-6` |
+| SLVT share | at most 25% | 3.86% | `signoff-6` (own check) |
+| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.29% (9.06 mV), VSS 1.18% | `signoff-6` (ir) |
+| Clock skew, clock-pin slew | sign-off bars | 39.6 ps, 37.6 ps at TT | `signoff-6` (clocks) |
+| Routing, LVS, crossings, equivalence | clean | passed | `signoff-6` |
+| DRC | no marker beyond a stock block's | passed, 0 judged markers | `signoff-6` (drc) |
 
 ## Open items and known weaknesses
 
 - Size: 92,397 cells against about 50,000 (`signoff/pending`, row
   `lock-cells`). The enumerator's three parent sets hold 6,480 flops a
   lane; `LANES` = 2 is the nearest count the specification allows.
-- Mutants: two survivors of the default draw, an enumerator entry's
-  written symbol bit (lane 1, set 2, entry 9) and a sorter entry's valid
-  bit (lane 0, bank 0, entry 3).
+- The `ties` test that catches the sorter's entry-3 valid-bit mutant
+  reaches it only where a four-parent vector lands on lane 0, bank 0:
+  8 of its 40 vectors do.
 - The `core_reset` bench run resets at six random points in mid-traffic,
   not at every beat position.
 - `mdet_llr` reads a 6-entry array with a 3-bit index, which is out of
