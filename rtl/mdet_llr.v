@@ -365,8 +365,25 @@ module mdet_llr #(
   reg [SEQ_BITS-1:0] read_ptr;
   reg [SEQ_BITS:0]   used;
 
-  wire head_done = entry_done[read_ptr];
-  wire drain     = head_done & (~out_valid_q | out_ready);
+  // The head entry is chosen by comparing the read pointer with each entry's
+  // number, so an index past the last entry reads as empty and zero rather
+  // than past the end of the arrays
+  reg         head_done;
+  reg [159:0] head_entry;
+  integer     h;
+
+  always @* begin
+    head_done  = 1'b0;
+    head_entry = 160'd0;
+    for (h = 0; h < ENTRIES; h = h + 1) begin
+      if (read_ptr == h[SEQ_BITS-1:0]) begin
+        head_done  = entry_done[h];
+        head_entry = {entry_tag[h], entry_llr[h]};
+      end
+    end
+  end
+
+  wire drain = head_done & (~out_valid_q | out_ready);
 
   assign alloc_ready = used != ENTRY_COUNT;
   assign alloc_seq   = write_ptr;
@@ -436,7 +453,7 @@ module mdet_llr #(
 
   always @(posedge clk) begin
     if (drain)
-      out_data <= {entry_tag[read_ptr], entry_llr[read_ptr]};
+      out_data <= head_entry;
   end
 
 endmodule
