@@ -31,8 +31,15 @@ eqcheck: equivalence
 
 # Layout picture
 # $(call picture,DEF,PNG,MICRONS_PER_PIXEL)
-picture = mkdir -p $(dir $(2)) && env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
-          $(VIEWER) scripts/picture.tcl > /dev/null 2>&1
+picture = mkdir -p $(dir $(2)) && rm -f $(2) \
+          && env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
+          $(VIEWER) scripts/picture.tcl > /dev/null 2>&1 && test -s $(2) \
+          || { echo "FAIL no picture $(2) from $(1)"; exit 1; }
+
+# Placement picture by unit
+# $(call unit_picture,DEF,PNG,MICRONS_PER_PIXEL,LABEL_MICRONS,LEFS)
+unit_picture = mkdir -p $(dir $(2)) && $(STREAMER) -rd def_file=$(1) -rd png_file=$(2) -rd microns_per_pixel=$(3) \
+               -rd label_microns=$(4) -rd lef_names="$(5)" -r scripts/unit_picture.py
 
 # GDS stream
 # $(call stream,DEF,GDS,LEFS,CELL_GDS,BLACK_BOXES)
