@@ -17,7 +17,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
-        check-final equivalence-final signoff-early cts route gds handoff signoff clean FORCE
+        check-final equivalence-final signoff-early cts route gds handoff pictures signoff clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -99,7 +99,6 @@ $(BUILD)/reports/6_route_summary.rpt: $(BUILD)/6_route.odb $(REPORT)
 	@tclsh scripts/vt_share.tcl $(BUILD)/6_route.def > $(BUILD)/reports/6_route_vt_share.rpt \
 	    || { cat $(BUILD)/reports/6_route_vt_share.rpt; rm -f $@; exit 1; }
 	$(call picture,$(BUILD)/6_route.def,$(CURDIR)/$(BUILD)/6_route.png,0.1)
-	$(call picture,$(BUILD)/6_route.def,$(CURDIR)/doc/images/mdet_layout.png,0.6)
 
 # ----------------------------------------------------------------------------
 # Final layout, GDS and hand-off views
@@ -132,6 +131,23 @@ $(HANDOFF)/$(BLOCK).lef: $(BUILD)/handoff.stamp
 	cp $(FINAL_DIR)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).gds
 	cp $(BUILD)/$(FINAL).spef $(HANDOFF)/$(BLOCK).spef
 
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The pictures in doc/images are generated from the final and placed DEFs,
+# and are committed so that the README shows the current layout.
+IMAGES := doc/images
+
+$(IMAGES)/$(BLOCK)_layout.png: $(FINAL_DIR)/$(BLOCK).def scripts/picture.tcl
+	$(call picture,$<,$(CURDIR)/$@,0.21)
+
+$(IMAGES)/$(BLOCK)_placement.png: $(BUILD)/4_place.odb scripts/unit_picture.py
+	$(call unit_picture,$(BUILD)/4_place.def,$@,0.21,3.0,$(KIT_LEFS))
+
+$(IMAGES)/$(BLOCK)_placement_small.png: $(BUILD)/4_place.odb scripts/unit_picture.py
+	$(call unit_picture,$(BUILD)/4_place.def,$@,0.45,5.0,$(KIT_LEFS))
+
 floorplan: $(BUILD)/1_floorplan.odb
 scan: $(BUILD)/2_scan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -140,6 +156,7 @@ cts: $(BUILD)/reports/5_cts_summary.rpt
 route: $(BUILD)/reports/6_route_summary.rpt
 gds: $(FINAL_DIR)/$(BLOCK).gds
 handoff: $(HANDOFF)/$(BLOCK).lef
+pictures: $(IMAGES)/$(BLOCK)_layout.png $(IMAGES)/$(BLOCK)_placement.png $(IMAGES)/$(BLOCK)_placement_small.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -184,7 +201,7 @@ ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 # Every stage from a clean checkout, the whole sign-off and the own checks;
 # the target fails if either fails.
 signoff:
-	$(MAKE) gds handoff
+	$(MAKE) gds handoff pictures
 	@signoff run signoff/$(BLOCK).toml -j 4 --out build/signoff/$(BLOCK); status=$$?; \
 	$(MAKE) --no-print-directory own-checks PARASITICS=build/signoff/$(BLOCK)/parasitics; own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0

@@ -9,7 +9,14 @@ two 64x256 SRAMs in each detector lane. `LANES` is 2, the lane count whose
 first synthesis came nearest 50,000 cells, so the block accepts one vector
 every 48 cycles (20.5 M vectors/s).
 
-![Routed layout](doc/images/mdet_layout_small.png)
+![Placed cells coloured by unit](doc/images/mdet_placement_small.png)
+
+The picture shows the placed cells coloured by unit, with lane 1 in the
+north half and lane 0 in the south half. Full-size pictures of the
+[placement by unit](doc/images/mdet_placement.png) and of the
+[routed layout](doc/images/mdet_layout.png) are drawn at 0.21 um a pixel.
+All three are generated from the placed and final DEFs by `make pictures`,
+which `make signoff` also runs.
 
 The block is **signed off**: `make signoff` from a clean checkout of commit
 df2b2ed (run `signoff-6`) rebuilt every stage, gave `SIGNOFF PASS mdet: 29
@@ -78,7 +85,7 @@ OpenROAD commands.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | interface specification, block plan, design review table |
+| `doc/` | interface specification, block plan, design review table, generated layout pictures (`images/`) |
 | `rtl/` | Verilog, one module a file; `rtl/models/` the SRAM's behavioural model |
 | `tb/` | top-level testbench and the clock-gate cell model |
 | `model/` | reference model and the generator of `tests/cases/` |
