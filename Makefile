@@ -104,12 +104,15 @@ $(BUILD)/reports/6_route_summary.rpt: $(BUILD)/6_route.odb $(REPORT)
 # Final layout, GDS and hand-off views
 # ----------------------------------------------------------------------------
 
-FINAL     := 6_route
-FINAL_DIR := $(BUILD)/final
-HANDOFF   := $(BUILD)/handoff
-KIT_LEFS  := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef
-KIT_GDS   := asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds
-MACROS    := fakeram7_64x256
+FINAL        := 6_route
+FINAL_DIR    := $(BUILD)/final
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+KIT_LEFS     := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef
+KIT_GDS      := asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds
+MACROS       := fakeram7_64x256
+VIEWS        := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_func.sdc $(BLOCK)_shift.sdc \
+                $(BLOCK)_SS.lib $(BLOCK)_FF.lib $(BLOCK)_rcmax.spef $(BLOCK)_rcmin.spef
 
 $(FINAL_DIR)/$(BLOCK).def: $(BUILD)/$(FINAL).odb
 	@mkdir -p $(FINAL_DIR)
@@ -119,17 +122,22 @@ $(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).def flow/stream_gds.py
 	$(call stream,$<,$@,$(KIT_LEFS),$(KIT_GDS),$(MACROS))
 
 $(BUILD)/handoff.stamp: $(FINAL_DIR)/$(BLOCK).gds FORCE
-	@$(STAMP) $@ $(FINAL_DIR)/$(BLOCK).gds $(BUILD)/$(FINAL).odb $(BUILD)/$(FINAL).spef flow/handoff.tcl $(FLOW_LIB) $(SDC)
+	@$(STAMP) $@ $(FINAL_DIR)/$(BLOCK).gds $(FINAL_DIR)/$(BLOCK).def $(BUILD)/$(FINAL).odb \
+	    flow/handoff.tcl flow/handoff_parasitics.tcl $(FLOW_LIB) $(SDC)
 
-$(HANDOFF)/$(BLOCK).lef: $(BUILD)/handoff.stamp
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/layout.log,STAGE=$(FINAL) VIEW=layout)
-	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/shift.log,STAGE=$(FINAL) VIEW=shift)
-	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/slow.log,STAGE=$(FINAL) VIEW=slow)
-	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF)/fast.log,STAGE=$(FINAL) VIEW=fast)
+# The parasitics come first, since the models read them, and the checksum
+# list last, over every view.
+$(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.stamp
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@env BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) $(VIEWER) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/layout.log,STAGE=$(FINAL) VIEW=layout)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/shift.log,STAGE=$(FINAL) VIEW=shift)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/slow.log,STAGE=$(FINAL) VIEW=slow)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/fast.log,STAGE=$(FINAL) VIEW=fast)
 	cp $(FINAL_DIR)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).gds
-	cp $(BUILD)/$(FINAL).spef $(HANDOFF)/$(BLOCK).spef
+	cd $(HANDOFF) && sha256sum $(VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -155,7 +163,7 @@ place: $(BUILD)/reports/4_place_summary.rpt
 cts: $(BUILD)/reports/5_cts_summary.rpt
 route: $(BUILD)/reports/6_route_summary.rpt
 gds: $(FINAL_DIR)/$(BLOCK).gds
-handoff: $(HANDOFF)/$(BLOCK).lef
+handoff: $(HANDOFF)/SHA256SUMS
 pictures: $(IMAGES)/$(BLOCK)_layout.png $(IMAGES)/$(BLOCK)_placement.png $(IMAGES)/$(BLOCK)_placement_small.png
 
 # ----------------------------------------------------------------------------

@@ -12,15 +12,62 @@ source flow/setup.tcl
 set stage       $::env(STAGE)
 set view        $::env(VIEW)
 set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
+set work_dir    $build_dir/handoff_work
+file mkdir $handoff_dir $work_dir
 set ::clock_tree_built 1
+
+# Constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC's helper picks from the timing that it finds when the SDC is
+# read, so the parasitics are read first. The slow corner alone is loaded,
+# since a session with both writes a driving cell of one corner's library.
+proc load_constrained {sdc} {
+    global build_dir stage handoff_dir block func_sdc
+    read_kit slow
+    read_db $build_dir/$stage.odb
+    read_spef $handoff_dir/${block}_rcmax.spef
+    set func_sdc $sdc
+    read_timing_setup
+}
 
 # ============================================================================
 # Abstract, netlist and constraints
 # ============================================================================
 
 if {$view eq "layout"} {
-    load_stage $stage
+    load_constrained $func_sdc
+
+    # Abstract
+    # The writer blocks every layer in use over the whole die, M8 and M9
+    # too, which would cover the supply pins. Only the signal layers stay
+    # blocked.
+    write_abstract_lef -bloat_occupied_layers $work_dir/$block.lef
+    set source  [open $work_dir/$block.lef]
+    set target  [open $handoff_dir/$block.lef w]
+    set blocked {}
+    set section ""
+    set keep    1
+    foreach line [split [string trimright [read $source] \n] \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set section obstruction
+        } elseif {$section eq "obstruction" && [regexp {^\s*END\s*$} $line]} {
+            set section ""
+            set keep 1
+        } elseif {$section eq "obstruction" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set keep [expr {$layer in $obstruction_layers}]
+            if {$keep} {
+                lappend blocked $layer
+            }
+        }
+        if {$keep} {
+            puts $target $line
+        }
+    }
+    close $source
+    close $target
+    if {[lsort $blocked] ne [lsort $obstruction_layers]} {
+        error "the abstract blocks [lsort $blocked], not every layer of $obstruction_layers"
+    }
 
     # Cells without logic stay out of the netlist.
     set physical {}
@@ -31,15 +78,14 @@ if {$view eq "layout"} {
             }
         }
     }
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/$block.lef
     write_verilog -remove_cells $physical $handoff_dir/$block.v
     write_sdc $handoff_dir/${block}_func.sdc
 
     # Model constraints
-    # The models are written without the port drivers, which the model would
-    # otherwise count into every arc; the user's own drivers take their place.
+    # The port drivers stay out of the models, so that only the chip's own
+    # drivers count.
     set source [open $handoff_dir/${block}_func.sdc]
-    set target [open $handoff_dir/${block}_model.sdc w]
+    set target [open $work_dir/${block}_model.sdc w]
     foreach line [split [read $source] \n] {
         if {![string match "set_driving_cell *" $line]} {
             puts $target $line
@@ -50,8 +96,7 @@ if {$view eq "layout"} {
 }
 
 if {$view eq "shift"} {
-    set func_sdc constraints/${block}_shift.sdc
-    load_stage $stage
+    load_constrained constraints/${block}_shift.sdc
     write_sdc $handoff_dir/${block}_shift.sdc
 }
 
@@ -59,10 +104,12 @@ if {$view eq "shift"} {
 # Timing models
 # ============================================================================
 
+# Each model reads the parasitics of its RC corner from the hand-off.
 if {$view in {slow fast}} {
-    set tag [dict get $corner_tags $view]
-    set func_sdc $handoff_dir/${block}_model.sdc
+    set tag      [dict get $corner_tags $view]
+    set rc       [dict get {slow rcmax fast rcmin} $view]
+    set func_sdc $work_dir/${block}_model.sdc
     load_stage $stage $view
-    read_spef $build_dir/$stage.spef
+    read_spef $handoff_dir/${block}_$rc.spef
     write_timing_model -library_name ${block}_$tag -cell_name $block $handoff_dir/${block}_$tag.lib
 }

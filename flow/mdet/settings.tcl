@@ -150,3 +150,11 @@ foreach vt {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The abstract blocks the signal layers over the whole die. The chip's grid
+# reaches the M8 and M9 supply pins from above.
+set obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
