@@ -173,7 +173,7 @@ pictures: $(IMAGES)/$(BLOCK)_layout.png $(IMAGES)/$(BLOCK)_placement.png $(IMAGE
 check-floorplan: $(BUILD)/4_place.odb
 	$(call check_floorplan,$(BUILD)/4_place.def,$(SETTINGS))
 
-check-final: $(FINAL_DIR)/$(BLOCK).def
+check-final: $(FINAL_DIR)/$(BLOCK).def check-lef
 	$(call check_floorplan,$(FINAL_DIR)/$(BLOCK).def,$(SETTINGS))
 
 # The check must refuse a layout whose SRAM is turned the wrong way, and
@@ -361,3 +361,34 @@ check-clock-slew:
 check-clock-slew-fault:
 	@$(call refused,clock_slew,$(call timing,fault/clock_slew,$(FINAL_DEF),$(PARASITICS),tests/faults/clock_slew_limit.sdc) \
 	    scripts/signoff_clock_slew.sh,CHECK clock_slew FAIL)
+
+# ============================================================================
+# Hand-off checks
+# ============================================================================
+
+HANDOFF_CHECKS := check-lef
+
+.PHONY: handoff-faults $(HANDOFF_CHECKS) $(addsuffix -fault,$(HANDOFF_CHECKS))
+
+handoff-faults: $(addsuffix -fault,$(HANDOFF_CHECKS))
+
+# Abstract
+# $(call check_lef,LEF,SETTINGS)
+check_lef = env BLOCK=$(BLOCK) CHECK_LEF=$(1) CHECK_SETTINGS=$(2) $(VIEWER) scripts/check_floorplan.tcl
+
+check-lef: $(HANDOFF)/SHA256SUMS
+	$(call check_lef,$(HANDOFF)/$(BLOCK).lef,$(SETTINGS))
+
+# The abstract must be refused with a stream pin moved to the east edge, and
+# as the writer leaves it, with M8 and M9 blocked over the supply pins.
+check-lef-fault: $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(CHECKS)/fault
+	@awk '/^ *SIZE /{width = $$2} /^ *PIN in_valid$$/{moving = 1} \
+	      moving && /^ *RECT /{printf "        RECT  %.3f %s %.3f %s ;\n", width - 0.5, $$3, width, $$5; moving = 0; next} {print}' \
+	    $(HANDOFF)/$(BLOCK).lef > $(CHECKS)/fault/moved_pin.lef
+	@! cmp -s $(HANDOFF)/$(BLOCK).lef $(CHECKS)/fault/moved_pin.lef
+	@! $(call check_lef,$(CHECKS)/fault/moved_pin.lef,$(SETTINGS)) > $(CHECKS)/fault/moved_pin.log 2>&1
+	@grep -q '^FAIL .* pins on the west edge .*not so: in_valid' $(CHECKS)/fault/moved_pin.log
+	@! $(call check_lef,$(HANDOFF_WORK)/$(BLOCK).lef,$(SETTINGS)) > $(CHECKS)/fault/writer_abstract.log 2>&1
+	@grep -q '^FAIL obstructions on .*M8, M9' $(CHECKS)/fault/writer_abstract.log
+	@echo "PASS abstract check refuses a pin on the east edge and obstructions over the supply pins"

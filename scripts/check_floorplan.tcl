@@ -10,9 +10,7 @@ foreach vt {L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $lef_dir/$sram_master.lef
-read_def $::env(CHECK_DEF)
 
-set block    [ord::get_db_block]
 set tech     [[ord::get_db] getTech]
 set failures 0
 
@@ -29,6 +27,169 @@ proc verdict {ok what} {
 proc um {dbu} {
     return [expr {$dbu / 1000.0}]
 }
+
+proc finish {name} {
+    global failures
+    if {$failures} {
+        puts "$name CHECK FAIL: $failures items"
+        exit 1
+    }
+    puts "$name CHECK PASS"
+    exit 0
+}
+
+# ============================================================================
+# Pin plan
+# ============================================================================
+
+# Stream pins run from the south end of the west edge, AHB-Lite, clock,
+# reset and scan pins from the west end of the north edge.
+set west_order  {in_data in_valid in_ready out_data out_valid out_ready}
+set north_order {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata
+                 ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata hclk hresetn clk rst_n
+                 scan_en test_mode scan_in scan_out}
+
+proc ports_of {names base} {
+    set found {}
+    foreach name $names {
+        if {[regexp {^(.*?)(\[[0-9]+\])?$} $name -> stem] && $stem eq $base} {
+            lappend found $name
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Edge check
+# shapes maps each signal pin to its first shape {layer x0 y0 x1 y1} in dbu,
+# outline is the die or macro box {x0 y0 x1 y1}.
+proc check_edge {shapes outline edge bases layers} {
+    lassign $outline left bottom right top
+    set names {}
+    foreach base $bases {
+        lappend names {*}[ports_of [dict keys $shapes] $base]
+    }
+    set wrong    {}
+    set previous -1
+    set order_ok 1
+    foreach name $names {
+        lassign [dict get $shapes $name] layer x0 y0 x1 y1
+        if {$edge eq "west"} {
+            set on_edge  [expr {$x0 == $left}]
+            set position [expr {($y0 + $y1) / 2}]
+        } else {
+            set on_edge  [expr {$y1 == $top}]
+            set position [expr {($x0 + $x1) / 2}]
+        }
+        if {!$on_edge || $layer ni $layers} {
+            lappend wrong $name
+        }
+        if {$position <= $previous} {
+            set order_ok 0
+        }
+        set previous $position
+    }
+    verdict [expr {[llength $names] > 0 && ![llength $wrong]}] \
+        "[llength $names] pins on the $edge edge on [join $layers {, }][expr {[llength $wrong] ? ", not so: [lrange $wrong 0 4]" : ""}]"
+    verdict $order_ok "$edge edge pins in order [join $bases {, }]"
+    return $names
+}
+
+proc check_pins {shapes outline} {
+    global west_order north_order west_layers north_layers
+    set placed [concat \
+        [check_edge $shapes $outline west $west_order $west_layers] \
+        [check_edge $shapes $outline north $north_order $north_layers]]
+    set stray {}
+    foreach name [dict keys $shapes] {
+        if {$name ni $placed} {
+            lappend stray $name
+        }
+    }
+    verdict [expr {![llength $stray]}] "no signal pins on the east or south edge or elsewhere [lrange $stray 0 4]"
+}
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+# With CHECK_LEF the hand-off abstract is checked in place of a layout: its
+# outline, pins, supply pins and obstructions.
+if {[info exists ::env(CHECK_LEF)]} {
+    read_lef $::env(CHECK_LEF)
+    set master [[ord::get_db] findMaster $block]
+    if {$master eq "NULL"} {
+        verdict 0 "the abstract $::env(CHECK_LEF) holds the macro $block"
+        finish ABSTRACT
+    }
+
+    # Outline
+    # The die is the frozen core with its margin on every side.
+    set width  [um [$master getWidth]]
+    set height [um [$master getHeight]]
+    lassign $frozen_core core_width core_height
+    set die_width  [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    lassign [$master getOrigin] origin_x origin_y
+    verdict [expr {[$master getType] eq "BLOCK" && $origin_x == 0 && $origin_y == 0}] \
+        "macro $block of class [$master getType] at origin $origin_x $origin_y (BLOCK at 0 0)"
+    verdict [expr {abs($width - $die_width) < 0.0005 && abs($height - $die_height) < 0.0005 && $height > $width}] \
+        [format "outline %.3f x %.3f um (frozen core with margins %.3f x %.3f um, long edge west)" \
+            $width $height $die_width $die_height]
+
+    # Pins
+    set shapes  {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    dict set supplies [$mterm getName] [$mterm getSigType] $layer 1
+                } elseif {![dict exists $shapes [$mterm getName]]} {
+                    dict set shapes [$mterm getName] [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    check_pins $shapes [list 0 0 [$master getWidth] [$master getHeight]]
+    set supply_ok [expr {[lsort [dict keys $supplies]] eq {VDD VSS}
+                         && [dict exists $supplies VDD POWER] && [dict exists $supplies VSS GROUND]}]
+    foreach name [dict keys $supplies] {
+        foreach type [dict keys [dict get $supplies $name]] {
+            if {[lsort [dict keys [dict get $supplies $name $type]]] ne {M8 M9}} {
+                set supply_ok 0
+            }
+        }
+    }
+    verdict $supply_ok "supply pins VDD (power) and VSS (ground) on M8 and M9 alone"
+
+    # Obstructions
+    # Every layer from M1 to the top signal layer is blocked over the whole
+    # outline, and nothing above it, so the supply pins stay open.
+    set top_level [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
+    set wanted {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_level} {
+            lappend wanted [$layer getName]
+        }
+    }
+    set blocked {}
+    set partial {}
+    foreach box [$master getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        dict set blocked $layer 1
+        if {[$box xMin] > 0 || [$box yMin] > 0 || [$box xMax] < [$master getWidth] || [$box yMax] < [$master getHeight]} {
+            lappend partial $layer
+        }
+    }
+    set blocked [lsort [dict keys $blocked]]
+    verdict [expr {$blocked eq [lsort $wanted]}] "obstructions on [join $blocked {, }] ([join $wanted {, }])"
+    verdict [expr {![llength $partial]}] "obstructions cover the outline [lsort -unique $partial]"
+    finish ABSTRACT
+}
+
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
 
 # ============================================================================
 # Outline and utilization
@@ -136,75 +297,22 @@ verdict [expr {$short == 0}] "$short rows shorter than $short_row um"
 # Pins
 # ============================================================================
 
-proc pin_box {bterm} {
+set shapes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set shape {none 0 0 0 0}
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
-            return $box
+            set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            break
         }
+        break
     }
-    return NULL
+    dict set shapes [$bterm getName] $shape
 }
-
-proc ports_of {base} {
-    global block
-    set found {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp {^(.*?)(\[[0-9]+\])?$} [$bterm getName] -> name] && $name eq $base} {
-            lappend found [$bterm getName]
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
-proc check_edge {edge bases layers} {
-    global block die
-    set names {}
-    foreach base $bases {
-        lappend names {*}[ports_of $base]
-    }
-    set wrong    {}
-    set previous -1
-    set order_ok 1
-    foreach name $names {
-        set box [pin_box [$block findBTerm $name]]
-        if {$box eq "NULL"} {
-            lappend wrong $name
-            continue
-        }
-        set layer [[$box getTechLayer] getName]
-        if {$edge eq "west"} {
-            set on_edge  [expr {[$box xMin] == [$die xMin]}]
-            set position [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-            set on_edge  [expr {[$box yMax] == [$die yMax]}]
-            set position [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-        if {!$on_edge || $layer ni $layers} {
-            lappend wrong $name
-        }
-        if {$position <= $previous} {
-            set order_ok 0
-        }
-        set previous $position
-    }
-    verdict [expr {[llength $names] > 0 && ![llength $wrong]}] \
-        "[llength $names] pins on the $edge edge on [join $layers {, }][expr {[llength $wrong] ? ", not so: [lrange $wrong 0 4]" : ""}]"
-    verdict $order_ok "$edge edge pins in order [join $bases {, }]"
-    return $names
-}
-
-set placed [concat \
-    [check_edge west {in_data in_valid in_ready out_data out_valid out_ready} $west_layers] \
-    [check_edge north {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata
-                       ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata hclk hresetn clk rst_n
-                       scan_en test_mode scan_in scan_out} $north_layers]]
-set stray {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
-        lappend stray [$bterm getName]
-    }
-}
-verdict [expr {![llength $stray]}] "no signal pins on the east or south edge or elsewhere [lrange $stray 0 4]"
+check_pins $shapes [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
 # ============================================================================
 # Routing layers
@@ -427,9 +535,4 @@ verdict [expr {$seen == [llength $scan_flops]}] "$seen of [llength $scan_flops] 
 # Verdict
 # ============================================================================
 
-if {$failures} {
-    puts "FLOORPLAN CHECK FAIL: $failures items"
-    exit 1
-}
-puts "FLOORPLAN CHECK PASS"
-exit 0
+finish FLOORPLAN
