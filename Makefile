@@ -366,7 +366,7 @@ check-clock-slew-fault:
 # Hand-off checks
 # ============================================================================
 
-HANDOFF_CHECKS := check-lef
+HANDOFF_CHECKS := check-lef check-sdc
 
 .PHONY: handoff-faults $(HANDOFF_CHECKS) $(addsuffix -fault,$(HANDOFF_CHECKS))
 
@@ -392,3 +392,14 @@ check-lef-fault: $(HANDOFF)/SHA256SUMS
 	@! $(call check_lef,$(HANDOFF_WORK)/$(BLOCK).lef,$(SETTINGS)) > $(CHECKS)/fault/writer_abstract.log 2>&1
 	@grep -q '^FAIL obstructions on .*M8, M9' $(CHECKS)/fault/writer_abstract.log
 	@echo "PASS abstract check refuses a pin on the east edge and obstructions over the supply pins"
+
+# Constraints
+check-sdc: $(HANDOFF)/SHA256SUMS
+	@$(call verdict,sdc,tclsh scripts/check_sdc.tcl func=$(HANDOFF)/$(BLOCK)_func.sdc shift=$(HANDOFF)/$(BLOCK)_shift.sdc)
+
+# A hand-off SDC that sources a helper by its path and keeps a variable.
+check-sdc-fault: $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(CHECKS)/fault
+	@sed -e '/^current_design/a source /opt/signoff/sdc.tcl' -e 's/-period 1017.2500/-period $$clk_period/' \
+	    $(HANDOFF)/$(BLOCK)_func.sdc > $(CHECKS)/fault/sourcing.sdc
+	@$(call refused,sdc,tclsh scripts/check_sdc.tcl func=$(CHECKS)/fault/sourcing.sdc,no file or folder named /opt/signoff/sdc.tcl)
