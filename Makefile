@@ -366,7 +366,10 @@ check-clock-slew-fault:
 # Hand-off checks
 # ============================================================================
 
-HANDOFF_CHECKS := check-lef check-sdc
+HANDOFF_CHECKS := check-lef check-sdc check-model
+MODEL_CHECK    := $(CHECKS)/model
+TIMER          := sta -no_splash -exit
+LIB_DIR        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: handoff-faults $(HANDOFF_CHECKS) $(addsuffix -fault,$(HANDOFF_CHECKS))
 
@@ -403,3 +406,33 @@ check-sdc-fault: $(HANDOFF)/SHA256SUMS
 	@sed -e '/^current_design/a source /opt/signoff/sdc.tcl' -e 's/-period 1017.2500/-period $$clk_period/' \
 	    $(HANDOFF)/$(BLOCK)_func.sdc > $(CHECKS)/fault/sourcing.sdc
 	@$(call refused,sdc,tclsh scripts/check_sdc.tcl func=$(CHECKS)/fault/sourcing.sdc,no file or folder named /opt/signoff/sdc.tcl)
+
+# Timing models
+# $(call model_check,CORNER,MODEL,RC,FOLDER)
+model_check = env BLOCK=$(BLOCK) CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_DIR=$(4) \
+              CHECK_FIGURES=$(MODEL_CHECK)/layout_$(1).tsv CHECK_SDC=$(HANDOFF)/$(BLOCK)_func.sdc \
+              CHECK_HANDOFF_SPEF=$(HANDOFF)/$(BLOCK)_$(3).spef CHECK_PARASITICS=$(PARASITICS) \
+              CHECK_DRIVER_LIB=$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
+              $(TIMER) scripts/check_model.tcl
+
+# Flat figures of the final layout at one corner, with sign-off's parasitics
+$(MODEL_CHECK)/layout_%.tsv: $(HANDOFF)/SHA256SUMS $(FINAL_DEF) $(PARASITICS)/%.spef
+	@mkdir -p $(MODEL_CHECK)
+	@env BLOCK=$(BLOCK) CHECK_SIDE=layout CHECK_CORNER=$* CHECK_DIR=$(MODEL_CHECK) CHECK_FIGURES=$@ \
+	    CHECK_DEF=$(FINAL_DEF) CHECK_PARASITICS=$(PARASITICS) CHECK_SDC=$(HANDOFF)/$(BLOCK)_func.sdc \
+	    $(VIEWER) -threads $(THREADS) scripts/check_model.tcl > $(MODEL_CHECK)/layout_$*.log 2>&1 \
+	    || { tail -5 $(MODEL_CHECK)/layout_$*.log; rm -f $@; exit 1; }
+
+check-model: $(MODEL_CHECK)/layout_SS.tsv $(MODEL_CHECK)/layout_FF.tsv
+	@$(call verdict,model_SS,$(call model_check,SS,$(HANDOFF)/$(BLOCK)_SS.lib,rcmax,$(MODEL_CHECK)))
+	@$(call verdict,model_FF,$(call model_check,FF,$(HANDOFF)/$(BLOCK)_FF.lib,rcmin,$(MODEL_CHECK)))
+
+# A slow model written from the router's own extraction, as the first
+# hand-off's was, must be refused for optimism.
+FAULT_MODEL := STAGE=$(FINAL) FAULT_MODEL=$(CURDIR)/$(CHECKS)/fault/model/$(BLOCK)_SS.lib
+OPTIMISTIC  := figures: [1-9][0-9]* optimistic
+
+check-model-fault: $(MODEL_CHECK)/layout_SS.tsv
+	@mkdir -p $(CHECKS)/fault/model
+	$(call layout,$(BUILD),tests/faults/model_router_parasitics.tcl,$(CHECKS)/fault/model/write.log,$(FAULT_MODEL))
+	@$(call refused,model_SS,$(call model_check,SS,$(CHECKS)/fault/model/$(BLOCK)_SS.lib,rcmax,$(CHECKS)/fault/model),$(OPTIMISTIC),model_router)
