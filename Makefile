@@ -17,7 +17,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
-        check-final equivalence-final signoff-early cts route gds handoff pictures signoff clean FORCE
+        check-final equivalence-final signoff-early cts route gds handoff pictures signoff release clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -213,6 +213,27 @@ signoff:
 	@signoff run signoff/$(BLOCK).toml -j 4 --out build/signoff/$(BLOCK); status=$$?; \
 	$(MAKE) --no-print-directory own-checks PARASITICS=build/signoff/$(BLOCK)/parasitics; own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+RELEASE := build/signoff/release
+
+# Every stage from a clean checkout, the release bars, the own checks and the
+# hand-off checks with their faults; the target fails if any fails, and ends
+# by checking the views against their checksum list.
+release:
+	$(MAKE) gds handoff
+	@failed=""; \
+	signoff run signoff/$(BLOCK).toml --release -j 4 --out $(RELEASE) || failed="$$failed signoff"; \
+	for check in own-checks check-model check-final check-sdc handoff-faults; do \
+	    $(MAKE) --no-print-directory $$check PARASITICS=$(RELEASE)/parasitics || failed="$$failed $$check"; \
+	done; \
+	(cd $(HANDOFF) && sha256sum --check --quiet SHA256SUMS) || failed="$$failed checksums"; \
+	cat $(HANDOFF)/SHA256SUMS; \
+	if test -n "$$failed"; then echo "RELEASE FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE PASS $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
