@@ -385,6 +385,8 @@ check-clock-slew-fault:
 
 # ============================================================================
 # Hand-off checks
+# =====================================================================
+
 # ============================================================================
 
 HANDOFF_CHECKS := check-lef check-sdc check-model
@@ -457,3 +459,37 @@ check-model-fault: $(MODEL_CHECK)/layout_SS.tsv
 	@mkdir -p $(CHECKS)/fault/model
 	$(call layout,$(BUILD),tests/faults/model_router_parasitics.tcl,$(CHECKS)/fault/model/write.log,$(FAULT_MODEL))
 	@$(call refused,model_SS,$(call model_check,SS,$(CHECKS)/fault/model/$(BLOCK)_SS.lib,rcmax,$(CHECKS)/fault/model),$(OPTIMISTIC),model_router)
+=======
+# Clock analysis
+# ============================================================================
+
+# Clock arrival spread and skew on the worst paths, one session a corner,
+# since each session reads one corner's parasitics.
+SPREAD_CORNERS := SS FF
+
+.PHONY: clock-spread
+clock-spread:
+	@failed=""; \
+	for corner in $(SPREAD_CORNERS); do \
+	    mkdir -p $(CHECKS)/clock_spread/$$corner; \
+	    log=$(CHECKS)/clock_spread/$$corner/clock_spread.log; \
+	    $(call timing,clock_spread/$$corner,$(FINAL_DEF),$(PARASITICS),) CHECK_CORNER=$$corner \
+	        $(VIEWER) -threads $(THREADS) scripts/clock_spread.tcl > $$log 2>&1; status=$$?; \
+	    grep '^CLOCK SPREAD ' $$log || echo "CLOCK SPREAD $$corner FAIL no summary in $$log"; \
+	    if test $$status -ne 0 || grep -q '^CLOCK SPREAD FAIL' $$log || ! grep -q '^CLOCK SPREAD hold ' $$log; then \
+	        failed="$$failed $$corner"; \
+	    fi; \
+	done; \
+	test -z "$$failed" || { echo "clock spread report failed at$$failed"; exit 1; }
+
+# The placed layout has no tree.
+.PHONY: clock-spread-fault
+clock-spread-fault:
+	@mkdir -p $(CHECKS)/fault
+	@$(call timing,fault/clock_spread,$(PLACED_DEF),estimate,) CHECK_CORNER=SS \
+	    $(VIEWER) -threads $(THREADS) scripts/clock_spread.tcl > $(CHECKS)/fault/clock_spread.log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -q '^CLOCK SPREAD FAIL no clock tree' $(CHECKS)/fault/clock_spread.log; then \
+	    echo "PASS clock spread report refuses a layout without a clock tree"; \
+	else \
+	    echo "FAIL clock spread report ran on a layout without a clock tree ($(CHECKS)/fault/clock_spread.log)"; exit 1; \
+	fi
