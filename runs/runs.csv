@@ -22,3 +22,4 @@ signoff-3,2026-12-25,2,sign-off (partial),,25620,,56.7,0.0,5.0,0,0,signoff_first
 signoff-4,2026-12-25,2,sign-off,101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
 signoff-5,2026-12-25,2,sign-off (clean checkout),101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
 signoff-6,2026-12-25,2,sign-off (clean checkout),101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
+clock-spread-signoff6,2026-12-25,2,clock analysis,101867,25620,17332,56.7,0.0,5.0,0,0,clock_spread.rst

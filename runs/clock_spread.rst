@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. clock_spread.rst : clock arrival spread of the signed-off layout
+.. ===========================================================================
+
+=========================================
+Run record: clock arrival spread of clk
+=========================================
+
+1 Finding
+=========
+
+On the layout of run ``signoff-6`` the clock tree check reads clk arriving
+at its sinks between 203.1 and 303.5 ps at SS, and a setup skew of 185.2 ps,
+although the tree was built with a skew bound of 40 ps. ``make clock-spread``
+(``scripts/clock_spread.tcl``) was written to find where the spread comes
+from and whether it costs slack. It reads the final DEF, the sign-off
+parasitics of one corner and the functional constraints, follows every
+register clock pin back to the port, and times the 20 worst setup and hold
+paths with the derates and again without them. Run on the placed layout,
+which has no tree, it stops with an error (``make clock-spread-fault``).
+
+2 Cause
+=======
+
+The 100.4 ps is not a spread among registers. The earliest figure is an SRAM
+clock pin, which the clock tree stage hangs about 40 ps ahead of the
+registers that write it, read early, and the latest is a register read late.
+Without derates the 25,456 register clock pins of clk lie within 42.7 ps at
+SS (standard deviation 7.0 ps) and 28.0 ps at FF. The table below splits the
+reported range.
+
+=========================================== =========
+Part of the 203.1 to 303.5 ps range at SS   ps
+=========================================== =========
+Early reading of the SRAM clock pin         23.0
+SRAM lead below the earliest register       20.3
+Nominal spread of the registers             42.7
+Late reading of the latest register         14.5
+=========================================== =========
+
+The earliest registers are ungated LLR registers at the west edge (246.4 ps
+nominal), on leaves below seven tree buffers. The latest are lane 1
+enumerator registers behind their list gates (289.0 ps). Those gates sit
+four tree levels down, where the clock reaches them at 173 to 187 ps, and
+each drives 126 registers through a BUFx16f and a level of leaves. On the
+latest paths these are BUFx8 leaves that take 46 ps, against 24 to 27 ps for
+the BUFx12f leaves of the earliest registers. Of the 1,139 registers at or
+above 280 ps, 991 are of this kind::
+
+    gated g_lane[*].u_lane.u_enum.g_set[*].g_entry[*].u_list_icg.u_cell   9072   255.8   272.2   289.0   33.3
+    ungated u_llr                                                        3488   246.4   261.8   280.7   34.3
+
+Gated registers arrive 6.2 ps later on average than ungated ones (270.2
+against 264.0 ps). No repair or hold buffer stands on any clock path.
+
+The 185.2 ps of setup skew is a clock gating check. It runs from the core
+reset synchronizer (281.5 ps late) to the clock pin of a residual update
+gate (113.8 ps early), which stands ahead of its own subtree::
+
+    281.5 source latency u_core_reset.u_sync.stage2$_DFF_P_/CLK ^
+   -113.8 target latency g_lane[1].u_lane.g_record[0].u_resid.u_update_icg.u_cell/CLK ^
+
+The worst gate enable has 284.6 ps of setup slack at SS.
+
+3 Margin
+========
+
+On the 20 worst setup paths at SS the check takes 16 to 54 ps of skew
+against the path, and on the 20 worst hold paths 35 to 49 ps. Without
+derates it is at most 10.1 ps against setup and 3.3 ps against hold, so
+nearly all of it is the 5 % derate on the clock paths below their common
+point. Register paths get part of it back as CRPR, while port paths, which
+are launched or captured at the reference pin of their delay, get none. At
+FF the 20 worst hold paths take 5 to 26 ps, and at most 2.2 ps nominal. The
+table below gives the worst path of each check.
+
+===================== ======== ========== ============ ======== ============================================
+Check                 Slack    Timed skew Nominal skew CRPR     Path
+===================== ======== ========== ============ ======== ============================================
+Setup, SS             56.7 ps  -45.1 ps   -5.0 ps      12.5 ps  ``u_enum.s4_side`` to ``u_enum.s5_bias[3][28]``
+Hold, SS              16.4 ps  +48.9 ps   +3.0 ps      0        ``in_data[4]`` to ``u_unpack.beat_data[4]``
+Hold, FF              5.0 ps   +26.0 ps   +2.2 ps      0        ``in_data[4]`` to ``u_unpack.beat_data[4]``
+===================== ======== ========== ============ ======== ============================================
+
+The spread therefore costs the worst setup path 5.0 ps and the worst hold
+paths 3.0 ps at SS and 2.2 ps at FF, which is within the 40 ps the tree was
+built for. The tree was left as it is. What the worst paths lose to the
+derates follows the insertion delay (268 ps mean at SS), not the spread.
+
+4 Not checked
+=============
+
+The report covers the functional mode at SS and FF. TT, shift mode and the
+168 registers of hclk were not analysed. Nominal latencies are those of the
+same session with the derates taken off, so they keep the corner's slews.
+Paths into and out of the SRAMs rest on its typical-only view and are
+estimates.
