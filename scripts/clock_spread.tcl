@@ -210,12 +210,21 @@ if {[catch {
         }
     }
 
-    # Reference of the input delays
+    # References of the port delays
     # Port starts are launched at the reference pin of their input delay,
-    # which the SDC takes at the mean arrival of the clock's registers.
-    set reference_pin ""
-    if {[info exists ::core_edge] && [set at [lsearch $::core_edge -reference_pin]] >= 0} {
-        set reference_pin [get_full_name [lindex $::core_edge $at+1]]
+    # which the SDC takes at the mean arrival of each clock's registers and
+    # keeps in a variable of the form {-clock NAME -reference_pin PIN}.
+    set reference_pins {}
+    foreach variable [info globals] {
+        if {[array exists ::$variable]} {
+            continue
+        }
+        set value [set ::$variable]
+        if {[catch {llength $value} length] || $length != 4 || [lindex $value 0] ne "-clock" ||
+            [lindex $value 2] ne "-reference_pin"} {
+            continue
+        }
+        dict set reference_pins [lindex $value 1] [get_full_name [lindex $value 3]]
     }
 
     # Instance of a pin, or the port
@@ -226,13 +235,13 @@ if {[catch {
     }
 
     # Launch pin of a path
-    proc launch_pin {start} {
-        global reference_pin
+    proc launch_pin {start clock} {
+        global reference_pins
         if {[string first / $start] < 0} {
-            if {$reference_pin eq ""} {
-                error "port start $start without a reference pin"
+            if {![dict exists $reference_pins $clock]} {
+                error "port start $start without a reference pin of $clock"
             }
-            return $reference_pin
+            return [dict get $reference_pins $clock]
         }
         foreach pin {CLK clk} {
             set clock [sta::find_pin [file dirname $start]/$pin]
@@ -253,12 +262,13 @@ if {[catch {
         set ends [find_timing_paths -path_delay $side -group_path_count $worst -endpoint_path_count 1 -sort_by_slack]
         set paths {}
         foreach end $ends {
-            if {[$end target_clk_path] eq "NULL"} {
-                error "no capture clock path at [get_full_name [get_property $end endpoint]]"
+            if {[$end target_clk_path] eq "NULL" || [get_property $end startpoint_clock] in {"" NULL}} {
+                error "no launch or capture clock on the path to [get_full_name [get_property $end endpoint]]"
             }
             lappend paths [list [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
                                [get_full_name [get_property $end endpoint]] \
-                               [get_full_name [[$end target_clk_path] pin]] [ps [$end target_clk_delay]]]
+                               [get_full_name [[$end target_clk_path] pin]] [ps [$end target_clk_delay]] \
+                               [get_name [get_property $end startpoint_clock]]]
         }
         set paths [lrange [lsort -real -index 0 $paths] 0 $worst-1]
         if {[llength $paths] < $worst} {
@@ -280,7 +290,7 @@ if {[catch {
 
         set rows {}
         foreach path $paths {
-            lassign $path slack start endpoint capture_pin capture
+            lassign $path slack start endpoint capture_pin capture launch_clock
             set credit ""
             foreach entry $credits {
                 lassign $entry block_start block_end block_slack block_credit
@@ -292,7 +302,7 @@ if {[catch {
             if {$credit eq ""} {
                 error "no CRPR line in the report of the $check path to $endpoint"
             }
-            set launch_pin [launch_pin $start]
+            set launch_pin [launch_pin $start $launch_clock]
             lappend rows [dict create slack $slack start $start endpoint $endpoint launch_pin $launch_pin \
                               capture_pin $capture_pin launch [arrival $launch_pin $side] capture $capture \
                               credit [expr {abs($credit)}]]
@@ -599,7 +609,10 @@ if {[catch {
     puts $out "Skew is capture minus launch latency: timed, with derates as the check takes them (launch late and"
     puts $out "capture early for setup, the other way for hold), and nominal. The CRPR credit is given back by the"
     puts $out "check. For setup a negative skew costs slack, for hold a positive one. A port start is launched, and"
-    puts $out "a port end captured, at the reference pin of its delay ([plain $reference_pin])."
+    puts $out "a port end captured, at the reference pin of its delay:"
+    dict for {clock pin} $reference_pins {
+        puts $out "    $clock at [plain $pin]"
+    }
     set summary {}
     dict for {check paths} $worst_paths {
         puts $out ""
