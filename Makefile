@@ -385,8 +385,6 @@ check-clock-slew-fault:
 
 # ============================================================================
 # Hand-off checks
-# =====================================================================
-
 # ============================================================================
 
 HANDOFF_CHECKS := check-lef check-sdc check-model
@@ -459,7 +457,8 @@ check-model-fault: $(MODEL_CHECK)/layout_SS.tsv
 	@mkdir -p $(CHECKS)/fault/model
 	$(call layout,$(BUILD),tests/faults/model_router_parasitics.tcl,$(CHECKS)/fault/model/write.log,$(FAULT_MODEL))
 	@$(call refused,model_SS,$(call model_check,SS,$(CHECKS)/fault/model/$(BLOCK)_SS.lib,rcmax,$(CHECKS)/fault/model),$(OPTIMISTIC),model_router)
-=======
+
+# ============================================================================
 # Clock analysis
 # ============================================================================
 
