@@ -6,62 +6,223 @@
 mdet integration notes
 =========================
 
-1 Deliverables
+``mdet`` is a flat ASAP7 hard macro of the K-best MIMO detector with two
+detector lanes and four 64x256 SRAMs. It takes a 983.04 MHz core clock and
+a 400 MHz AHB-Lite clock, and has its pins on the west and north edges. The
+figures below come from the final layout of release 1.0 and name the run
+that made them (``runs/runs.csv``).
+
+1 Views
+=======
+
+``make handoff`` builds the views below into ``build/mdet/handoff/`` from
+the final database, one tool session for each corner. None is committed,
+because each is generated from committed files. ``SHA256SUMS`` lists their
+checksums, which the release record repeats.
+
+=================== ========================================================= ===============================================
+View                Contents                                                  Made by
+=================== ========================================================= ===============================================
+``mdet.gds``        layout, standard cells and SRAMs as instances             stream of the final DEF with the kit's cell GDS
+``mdet.lef``        outline, pins, obstructions on M1 to M7, VDD and VSS       abstract writer of the router, obstructions
+                    pins on the M8 and M9 straps                              kept on M1 to M7 only
+``mdet.v``          final netlist with the four scan chains, without tap,     netlist writer of the router
+                    fill and decap cells
+``mdet_SS.lib``     timing model at SS, 0.63 V, 100 C                         model writer of the router, SS alone loaded,
+                                                                              with ``mdet_rcmax.spef``
+``mdet_FF.lib``     timing model at FF, 0.77 V, 0 C                           the same at FF with ``mdet_rcmin.spef``
+``mdet_rcmax.spef`` parasitics for the slow corner                            OpenROAD extraction with the kit's rules
+``mdet_rcmin.spef`` parasitics for the fast corner                            the same extraction (see below)
+``mdet_func.sdc``   constraints of the functional mode                        the project SDC read on the final layout and
+                                                                              written in plain numbers
+``mdet_shift.sdc``  constraints of the scan shift mode                        the same for the shift mode
+=================== ========================================================= ===============================================
+
+The kit holds one set of RC rules, so the two SPEF files come from the same
+extraction and are equal; sign-off's own SS, TT and FF parasitics are equal
+too. The models are written from the functional constraints without
+``set_driving_cell``, so that no port driver is counted into their arcs.
+They carry the clock insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``hclk``. The clock-to-output
+and insertion arcs hold no derate, while the setup and hold checks hold the
+5% derate already, so the chip should derate the model's delay arcs like a
+cell's and not its checks. The models cover the functional mode only:
+``scan_en`` and ``test_mode`` have no arcs, and there is no shift-mode
+model.
+
+``make check-model`` compares, at SS and FF, each port's setup, hold and
+clock-to-output and the insertion delay of each model with flat timing of
+the final layout with sign-off's parasitics. A model may be at most 3 ps
+optimistic, for table interpolation and the lumped pin load, and at most
+15 ps pessimistic, because the router's timer reads the state-dependent arcs
+of complex cells (AO332x1 and the like) more quickly than sign-off's timer.
+``make check-lef`` holds the abstract to the outline, pin plan and layers
+below, and ``make check-sdc`` shows that each SDC stands alone.
+
+2 Outline and pins
+==================
+
+The die is 172.314 x 256.230 um (44,152.0 um2) with its long edge on the
+west, and the core is 167.994 x 251.910 um. The pins follow the table below
+from the south end of the west edge and from the west end of the north
+edge, each 0.5 um long. The east and south edges have no pins, so the macro
+may abut other blocks there.
+
+================ ======= ====== =================================================== ======= =======
+Edge             Layers  Order  Ports                                               Dir     Clock
+================ ======= ====== =================================================== ======= =======
+west             M4, M6  1      ``in_data[0]`` to ``in_data[127]``                  in      clk
+west             M4, M6  2      ``in_valid``                                        in      clk
+west             M4, M6  3      ``in_ready``                                        out     clk
+west             M4, M6  4      ``out_data[0]`` to ``out_data[159]``                out     clk
+west             M4, M6  5      ``out_valid``                                       out     clk
+west             M4, M6  6      ``out_ready``                                       in      clk
+north            M5, M7  1      ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,        in      hclk
+                                ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
+                                ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``
+north            M5, M7  2      ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``    out     hclk
+north            M5, M7  3      ``hclk``, ``hresetn``                               in      (hclk)
+north            M5, M7  4      ``clk``, ``rst_n``                                  in      (clk)
+north            M5, M7  5      ``scan_en``, ``test_mode``, ``scan_in[0:3]``        in      clk, hclk
+north            M5, M7  6      ``scan_out[0:3]``                                   out     clk, hclk
+================ ======= ====== =================================================== ======= =======
+
+Signals use M1 to M7 inside the macro. Consecutive pins alternate between
+the two layers of their edge. The supply pins are the M8 (horizontal) and M9
+(vertical) straps of the mesh, 1.6 um wide at a 21.6 um pitch, which the
+chip grid joins from above.
+
+3 Clocks
+========
+
+``clk`` and ``hclk`` are asynchronous. The table below gives the insertion
+delay from the clock pin at each corner (run ``signoff-7``). The mean is the
+mean arrival at the registers of the ports, from which the port budgets
+count, and the model's range runs from the earliest SRAM clock pin, which is
+hung about 40 ps ahead of its write registers on purpose, to the latest
+register.
+
+====== ============ ======================== ============ ========================
+Corner clk mean     clk model range          hclk mean    hclk model range
+====== ============ ======================== ============ ========================
+SS     267.8 ps     201.1 to 274.4 ps        85.1 ps      51.6 to 60.5 ps
+TT     202.2 ps     not modelled             62.2 ps      not modelled
+FF     164.9 ps     124.3 to 171.9 ps        49.5 ps      33.8 to 40.8 ps
+====== ============ ======================== ============ ========================
+
+The model ranges are read at a sharp input edge, and the means with a BUFx2
+driving the clock pin and the 5% derate. The chip's clock tree must reach
+the macro's clock pins early by the mean insertion delay, so that the
+macro's port registers switch with the chip's registers that talk to them.
+Within the macro the registers of ``clk`` lie within 42.7 ps of one another
+without derates (record ``clock_spread.rst``).
+
+4 Port budgets
 ==============
 
-``make handoff`` builds the views below from a clean checkout into
-``build/mdet/handoff/``. None of them is committed, because each is
-generated from the committed sources.
+Port delays in the constraints count from the mean arrival at the macro's
+own port registers, with a BUFx2 driving each input and 4 fF on each
+output. The table below gives the time that the macro leaves to the chip in
+each mode.
 
-=================== ==========================================================
-View                Contents
-=================== ==========================================================
-``mdet.gds``        layout, standard cells and SRAMs as instances
-``mdet.lef``        abstract: outline, pins, obstructions, M8 and M9 supply pins
-``mdet_slow.lib``   timing model at SS, 0.63 V, 100 C
-``mdet_fast.lib``   timing model at FF, 0.77 V, 0 C
-``mdet.v``          final netlist with scan chains
-``mdet_slow.spef``  parasitics, maximum RC
-``mdet_fast.spef``  parasitics, minimum RC
-``mdet_func.sdc``   constraints of the functional mode
-``mdet_shift.sdc``  constraints of the scan shift mode
-=================== ==========================================================
+====== ================================= ============= =========== ============
+Mode   Ports                             Clock period  Input max   Output max
+====== ================================= ============= =========== ============
+func   stream, ``scan_in[0:2]``,         1,017.25 ps   460 ps      460 ps
+       ``scan_out[0:2]``
+func   AHB-Lite, ``scan_in[3]``,         2,500 ps      1,250 ps    1,250 ps
+       ``scan_out[3]``
+shift  scan ports                        10,000 ps     5,000 ps    5,000 ps
+shift  other ports                       10,000 ps     460 ps      460 ps
+====== ================================= ============= =========== ============
 
-The SRAM views of the kit are typical only, so every figure that rests on
-SRAM timing is an estimate, derated by 10% in both directions.
+Every minimum input and output delay is 0. ``rst_n`` and ``hresetn`` are
+bounded by one ``clk`` period from the pin to the first synchronizer
+stage, without clock latency. Paths between the clocks are bounded the same
+way and have no hold check.
 
-2 Placement in the chip
-=======================
+5 Resets
+========
 
-The macro is a rectangle of about 1.5:1 with its long edge on the west. The
-west edge holds the two data streams in the order of the inner receiver's
-data spine, from the south end: ``in_data[0]`` to ``in_data[127]``,
-``in_valid``, ``in_ready``, ``out_data[0]`` to ``out_data[159]``,
-``out_valid``, ``out_ready``, on M4 and M6. The north edge holds AHB-Lite,
-``hclk``, ``hresetn``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out`` on M5 and M7. The east and south edges have no
-pins, so the macro may abut other blocks there.
+Both resets are active low and are synchronized inside the macro, so they
+may be driven asynchronously, and both clocks must run whenever either
+reset is asserted or released. The core enters and leaves reset two ``clk``
+cycles after ``rst_n`` falls and rises. With ``test_mode`` high both resets
+bypass their synchronizers and a reset of one cycle clears its domain. The table below gives the minimum length and
+what each reset does alone.
 
-Signals use M1 to M7 inside the macro. Supply pins are the M8 and M9 mesh
-straps (``VDD`` and ``VSS``), which the chip grid joins from above. The
-static drop budget of the macro is part of the 3% a rail of the whole chip.
+=========== ===================================== ===================================================
+Reset       Minimum low time                      Effect
+=========== ===================================== ===================================================
+``rst_n``   4 ``clk`` cycles and 4 ``hclk``       empties the lanes, the output buffer and both batch
+            cycles (10 ns)                        slots; drops ``in_ready`` and ``out_valid`` while
+                                                  the core is in reset; clears the core's counters
+                                                  and framing error; the first beat after it is a
+                                                  header, accepted in the first cycle
+``hresetn`` 4 ``hclk`` cycles                     returns every register to its reset value and
+                                                  restarts the exchange; the core keeps detecting
+                                                  and takes the reset ``LLR_CFG`` at the end of the
+                                                  next exchange; an access in the two cycles after
+                                                  the release gets wait states
+=========== ===================================== ===================================================
 
-3 Clocks and resets
-===================
-
-``clk`` (983.04 MHz) and ``hclk`` (400 MHz) are asynchronous, and both must
-run whenever either reset is asserted or released. ``rst_n`` must be low for
-at least 4 ``clk`` cycles and 10 ns, ``hresetn`` for at least 4 ``hclk``
-cycles. Both are synchronized inside the macro, so they may be driven
-asynchronously. The port budgets of the constraints count from the mean
-clock arrival at the macro's registers, so the chip's clock tree must
-deliver the same insertion delay that the timing models state.
-
-4 Test
+6 Test
 ======
 
-Four scan chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 2
-on ``clk`` and chain 3 on ``hclk``. Each stage inverts the data. With
-``test_mode`` high the reset pins reach the flops directly. The mode
-``shift`` of the constraints holds ``scan_en`` and ``test_mode`` high at
-100 MHz on both clocks.
+Four scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Each stage
+inverts the data. With ``test_mode`` high the reset pins reach the flops
+directly past their synchronizers. The table below gives the chains.
+
+====== ====== ========
+Chain  Clock  Flops
+====== ====== ========
+0      clk    8,484
+1      clk    8,485
+2      clk    8,485
+3      hclk   166
+====== ====== ========
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and the mode
+``shift`` holds both at 1 with both clocks at 100 MHz. The two reset
+synchronizers are on no chain. Clock gates take ``scan_en`` as their test
+enable.
+
+7 Power
+=======
+
+The table below gives the supply figures (run ``signoff-7``). Power is at
+TT on the sustained workload of the bench at 983.04 MHz, with each SRAM
+taken at 3 mW. The drop is static, with the supplies ideal at the macro's M9
+pins, so it is the macro's own share of the chip's 3% on each rail.
+
+====================== ===================================================
+Figure                 Value
+====================== ===================================================
+Supply pins            ``VDD`` and ``VSS``, 8 M9 pin shapes each, and M8
+Mesh                   M8 and M9, 1.6 um straps at 21.6 um; M5 and M6 at 5.4 um
+Power, TT, workload    57.8 mW (SRAMs 23.3 mW, clock 8.0 mW, leakage 0.7 mW)
+Static drop, VDD       8.62 mV, 1.23% of 0.7 V
+Static drop, VSS       8.27 mV, 1.18%
+====================== ===================================================
+
+8 Throughput
+============
+
+One instance accepts a vector every 48 ``clk`` cycles for batches of 4 to
+12 vectors, which is 20.48 M vectors/s at 983.04 MHz (a batch of one takes
+108 cycles). The three instances of one carrier therefore accept 61.4 M
+vectors/s, against 92.2 M vectors/s for three instances of a three-lane
+macro. The macro has two lanes because its first synthesis at two lanes came
+nearest the specification's estimate of 50,000 cells.
+
+9 Estimates and what was not run
+================================
+
+The SRAM has typical Liberty views only. Every path that touches an SRAM
+is timed with those views derated by 10% both ways at every corner, and the
+SRAM's power is taken at 3 mW, so those slacks, the power and the drop are
+estimates. The kit has no sign-off DRC deck: the flow's deck was run on at
+least 90% of the die's windows (record ``drc_coverage.rst``), and LVS traces
+the wiring to each cell pin without extracting devices. No shift-mode
+timing model, no TT model and no model of pin capacitance limits is
+delivered. Power leaves out glitches.
