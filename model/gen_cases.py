@@ -9,8 +9,9 @@ beat. Kinds 0 to 3 are beats (header, R, vector, dropped beat); kind 8 is
 an idle gap whose length in cycles is the beat's low 32 bits; kind 9 asks
 the testbench to wait for every expected output and then reset the core;
 kind 15 ends the file. NAME.exp.hex holds one 160-bit output beat for each
-kind-2 line, in order. traffic.alt.hex holds the outputs of traffic under
-the alternate configuration SCALE = ALT_SCALE, CLIP = ALT_CLIP.
+kind-2 line, in order. NAME.alt.hex holds the outputs of the cases in
+ALTERNATE under the alternate configuration SCALE = ALT_SCALE, CLIP =
+ALT_CLIP.
 
 Usage: gen_cases.py [OUTPUT_FOLDER]
 """
@@ -368,14 +369,17 @@ def traffic(rng):
     return [("beats", beats)]
 
 
+# Each case keeps its own seed, so that a new case leaves the others as they are.
 CASES = {
-    "workload":    workload,
-    "sizes":       sizes,
-    "ties":        ties,
-    "modulations": modulations,
-    "errors":      errors,
-    "traffic":     traffic,
+    "errors":      (errors,      1000),
+    "modulations": (modulations, 1001),
+    "sizes":       (sizes,       1002),
+    "ties":        (ties,        1003),
+    "traffic":     (traffic,     1004),
+    "workload":    (workload,    1005),
 }
+
+ALTERNATE = ["traffic"]
 
 
 # ----------------------------------------------------------------------------
@@ -410,14 +414,15 @@ def write(path, title, rows, digits):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
     os.makedirs(folder, exist_ok=True)
-    for seed, name in enumerate(sorted(CASES)):
-        steps = CASES[name](random.Random(1000 + seed))
+    for name in sorted(CASES):
+        generate, seed = CASES[name]
+        steps = generate(random.Random(seed))
         lines, outputs = expand(steps, model.SCALE_RESET, model.CLIP_RESET)
         write(os.path.join(folder, name + ".in.hex"), name + " input beats",
               [(kind << 128) | beat for kind, beat in lines], 33)
         write(os.path.join(folder, name + ".exp.hex"), name + " expected outputs",
               outputs, 40)
-        if name == "traffic":
+        if name in ALTERNATE:
             _, alternate = expand(steps, ALT_SCALE, ALT_CLIP)
             write(os.path.join(folder, name + ".alt.hex"),
                   name + " expected outputs, SCALE 0x%02x CLIP 0x%02x" % (ALT_SCALE, ALT_CLIP),
