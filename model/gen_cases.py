@@ -300,6 +300,117 @@ def four_parent_batch(rng, count, mod):
 
 
 # ----------------------------------------------------------------------------
+# Batches that reach every sorter bank entry
+# ----------------------------------------------------------------------------
+
+def chain_batch(rng, count):
+    """64-QAM: below level 6 every survivor is the first child of its own parent.
+
+    R[7][7] and R[6][6] are 16, so the 12 level-6 survivors lie within a few
+    LSBs. The lower diagonals give every second child 225 or more, with each
+    y on a symbol and no coupling. Each level from 5 down then loads 12 first
+    children, pops all of them in parent order and leaves their second
+    children in the bank. A bank entry that loses its key brings a second
+    child into the final list, which moves the LLRs of that level's bits off
+    the clip, whichever bank and lane the level uses. The second children
+    left behind are the small keys that the staircase batches need.
+    """
+    r = [[0] * 8 for _ in range(8)]
+    r[7][7] = 16
+    r[6][6] = 16
+    for level in range(6):
+        r[level][level] = rng.randrange(240, 321)
+
+    vectors = []
+    for _ in range(count):
+        y = [r[level][level] * model.pam_value(rng.randrange(8), 2) for level in range(8)]
+        found = model.detect(r, y, 2)
+        for above, below in zip(found.levels[1:], found.levels[2:]):
+            same = all(child.dist == parent.dist for child, parent in zip(below, above))
+            if [child.parent for child in below] != list(range(12)) or not same:
+                raise RuntimeError("a chain level keeps a second child")
+        vectors.append(y)
+    return batch(rng, count, 2, r=r, vectors=vectors)
+
+
+def staircase_batch(rng, count):
+    """QPSK: the parents at levels 5 and 4 are popped one after another.
+
+    Levels 7 to 5 have no coupling, y on a symbol and second-child gaps of
+    12000, 6000 and 3000, so the four parents at level 5 and the eight at
+    level 4 lie 3000 or more apart. A small R[4][4] with an offset of 3500
+    to 4500 LSBs in y puts every candidate from level 4 down above 11000 and
+    keeps the two children of a parent together. While the parents run out,
+    the bank pops and inserts with exactly e valid entries, for e = 4 to 1
+    at level 5 and 8 to 6 at level 4, early enough in the turn that an entry
+    e that wrongly turned valid would reach the head. Its key, left there by
+    an earlier batch such as a chain batch, lies below the real candidates,
+    so it would be popped as a survivor.
+    """
+    gaps = {7: 12000, 6: 6000, 5: 3000}
+
+    r = [[0] * 8 for _ in range(8)]
+    for level in (7, 6, 5):
+        r[level][level] = round(16 * gaps[level] ** 0.5)
+    r[4][4] = rng.randrange(40, 81)
+    for level in range(4):
+        r[level][level] = rng.randrange(100, 400)
+        for j in range(level + 1, 8):
+            r[level][j] = rng.randrange(-100, 101)
+
+    vectors = []
+    for _ in range(count):
+        y = [0] * 8
+        for level in (7, 6, 5):
+            y[level] = r[level][level] * rng.choice([-1, 1])
+        offset = rng.choice([-1, 1]) * rng.randrange(3500, 4501)
+        y[4] = r[4][4] * rng.choice([-1, 1]) + offset
+        for level in range(4):
+            y[level] = rng.randrange(-1500, 1501)
+        found = model.detect(r, y, 0)
+        for level, parents in ((5, 4), (4, 6)):
+            survivors = found.levels[7 - level]
+            if [child.parent for child in survivors] != [index // 2 for index in range(2 * parents)]:
+                raise RuntimeError("the parents at level %d are not popped one after another" % level)
+        if found.levels[3][0].dist < 11000:
+            raise RuntimeError("a level-4 candidate lies below 11000")
+        vectors.append(y)
+    return batch(rng, count, 0, r=r, vectors=vectors)
+
+
+def eight_parent_batch(rng, count):
+    """64-QAM: parent 0 is popped out at level 6 while the bank holds eight entries.
+
+    R[7][7] of 1400 to 1800 puts the root's other children 7000 or more
+    above its first, and R[6][6] of 10 to 20 with an offset of 3200 to 4000
+    LSBs in y keeps the children of parent 0 together above 8000. The bank
+    pops parent 0's eight children with eight valid entries, so an entry 8
+    that wrongly turned valid with a small key is popped within the turn.
+    """
+    r = [[0] * 8 for _ in range(8)]
+    r[7][7] = rng.randrange(1400, 1801)
+    r[6][6] = rng.randrange(10, 21)
+    for level in range(6):
+        r[level][level] = rng.randrange(100, 400)
+        for j in range(level + 1, 8):
+            r[level][j] = rng.randrange(-100, 101)
+
+    vectors = []
+    for _ in range(count):
+        y = [0] * 8
+        y[7] = r[7][7] * model.pam_value(rng.randrange(2, 6), 2)
+        offset = rng.choice([-1, 1]) * rng.randrange(3200, 4001)
+        y[6] = r[6][6] * model.pam_value(rng.randrange(8), 2) + offset
+        for level in range(6):
+            y[level] = rng.randrange(-1500, 1501)
+        survivors = model.detect(r, y, 2).levels[1]
+        if any(child.parent != 0 for child in survivors[:8]) or survivors[0].dist < 8000:
+            raise RuntimeError("parent 0 is not popped out first at level 6")
+        vectors.append(y)
+    return batch(rng, count, 2, r=r, vectors=vectors)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -336,6 +447,20 @@ def ties(rng):
         for mod in [1, 0]:
             beats += zero_channel_batch(rng, 3)
             beats += four_parent_batch(rng, 2, mod)
+    return [("beats", beats)]
+
+
+def entries(rng):
+    beats = []
+    for _ in range(4):
+        for probe in ("staircase", "16-QAM", "staircase", "64-QAM", "staircase"):
+            beats += chain_batch(rng, 4)
+            if probe == "staircase":
+                beats += staircase_batch(rng, 4)
+            elif probe == "16-QAM":
+                beats += four_parent_batch(rng, 4, 1)
+            else:
+                beats += eight_parent_batch(rng, 4)
     return [("beats", beats)]
 
 
@@ -377,6 +502,7 @@ CASES = {
     "ties":        (ties,        1003),
     "traffic":     (traffic,     1004),
     "workload":    (workload,    1005),
+    "entries":     (entries,     1006),
 }
 
 ALTERNATE = ["traffic"]

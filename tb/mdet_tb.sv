@@ -1588,9 +1588,16 @@ module mdet_tb;
     schedule_add_case(1);
     sink_high_percent   = 85;
     source_idle_percent = 5;
+    source_done         = 0;
     source_enabled      = 1;
     wait_stream_done();
     check_counters_quiet();
+  endtask
+
+  // the directed batches, then the batches that reach every sorter bank entry
+  task automatic test_ties();
+    test_file("ties");
+    test_file("entries");
   endtask
 
   task automatic test_backpressure();
@@ -1973,7 +1980,7 @@ module mdet_tb;
     case (test_name)
       "workload":     test_workload();
       "sizes":        test_sizes();
-      "ties":         test_file("ties");
+      "ties":         test_ties();
       "modulations":  test_file("modulations");
       "backpressure": test_backpressure();
       "errors":       test_errors();
