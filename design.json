@@ -38,6 +38,7 @@
       "+test=backpressure",
       "+test=errors",
       "+test=core_reset",
+      "+test=reset_beats",
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=config",

@@ -464,6 +464,16 @@ def entries(rng):
     return [("beats", beats)]
 
 
+def reset_beats(rng):
+    """For each modulation a batch to cut, a batch to check and a short batch."""
+    beats = []
+    for mod in [0, 1, 2]:
+        beats += batch(rng, 12, mod)
+        beats += batch(rng, 12, mod)
+        beats += batch(rng, 1, mod)
+    return [("beats", beats)]
+
+
 def modulations(rng):
     beats = []
     for mod in [0, 1, 0, 1, 0, 1]:
@@ -503,9 +513,10 @@ CASES = {
     "traffic":     (traffic,     1004),
     "workload":    (workload,    1005),
     "entries":     (entries,     1006),
+    "reset_beats": (reset_beats, 1007),
 }
 
-ALTERNATE = ["traffic"]
+ALTERNATE = ["traffic", "reset_beats"]
 
 
 # ----------------------------------------------------------------------------

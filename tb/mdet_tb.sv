@@ -31,7 +31,11 @@ module mdet_tb;
   localparam longint LANE_PERIOD_CYCLES  = 96;
   localparam int     MAX_ERRORS          = 40;
   localparam longint STALL_LIMIT         = 6000;
-  localparam longint STEP_LIMIT          = 60000;
+  localparam longint STEP_LIMIT          = 80000;
+
+  // Both batch slots are empty after a core reset, so a header offered while
+  // one batch is in flight must not wait for it to finish (about 200 cycles).
+  localparam int     SLOT_WAIT_LIMIT     = 24;
 
   // the snapshot age limit of 24 hclk cycles, plus one for the edge at which the bench samples
   localparam int     SNAPSHOT_AGE        = 25;
@@ -56,6 +60,20 @@ module mdet_tb;
   localparam int  OP_GAP   = 1;
   localparam int  OP_PHASE = 2;
   localparam int  OP_RESET = 3;
+  localparam int  OP_CUT   = 4;
+  localparam int  OP_DRAIN = 5;
+  localparam int  OP_SLOT  = 6;
+
+  // A core reset cut into a batch: the next beat is taken a given number of
+  // cycles (the lag, argument / 4) before the core enters reset, or offered
+  // in every cycle of the reset, or no beat is offered (between batches).
+  // The held forms drive out_ready low from the cut until the reset ends,
+  // and wait for an output beat to be held while any vector is in flight.
+  localparam int  CUT_TAKEN     = 0;
+  localparam int  CUT_HELD      = 1;
+  localparam int  CUT_IDLE      = 2;
+  localparam int  CUT_IDLE_HELD = 3;
+  localparam int  CUT_NONE      = -1;
 
   localparam int  FRAME_HEADER = 0;
   localparam int  FRAME_R      = 1;
@@ -252,6 +270,30 @@ module mdet_tb;
   bit           reset_hook_enabled;
   bit           reset_hook_waiting;
   bit           reset_hook_go;
+
+  // resets cut into a batch
+  int           cut_mode;
+  int           cut_position;
+  int           cut_line;
+  int           cut_index;
+  int           cut_lag;
+  int           cut_countdown;
+  longint       cut_take_step;
+  bit           cut_offered;
+  bit           slot_check;
+  longint       slot_offer_step;
+  int           slot_headers;
+  bit           ready_seen;
+  int           cuts_planned;
+  int           taken_planned;
+  int           held_planned;
+  int           output_planned;
+  int           cuts;
+  int           cuts_taken;
+  int           cuts_held;
+  int           cuts_output_held;
+  int           release_headers;
+  int           release_sinks;
 
   // statistics
   int           vectors_accepted;
@@ -633,10 +675,34 @@ module mdet_tb;
     restart_source();
   endfunction
 
+  // where a core reset cut the batch
+  function automatic void report_cut();
+    string beat;
+    string form;
+    if (cut_position == 0)
+      beat = "the header";
+    else if (cut_position <= 5)
+      beat = $sformatf("R beat %0d", cut_position - 1);
+    else if (cut_position <= 17)
+      beat = $sformatf("vector %0d", cut_position - 6);
+    else
+      beat = "the end of the batch";
+    case (cut_mode)
+      CUT_TAKEN: form = $sformatf("taken %0d cycles before the core entered reset", cut_lag + 1);
+      CUT_HELD:  form = "offered through the reset";
+      default:   form = "no beat offered";
+    endcase
+    if (out_stall_previous) begin
+      form = {form, ", an output held by out_ready"};
+      cuts_output_held++;
+    end
+    $display("core reset %0d in cycle %0d: cut at %s, %s", cuts, clock_step, beat, form);
+  endfunction
+
   // present the next beat of the schedule, if any
   function automatic void source_fetch();
     step_t entry;
-    if (!source_enabled || reset_hook_waiting || core_reset_active || core_reset_request)
+    if (!source_enabled || reset_hook_waiting || core_reset_active || core_reset_request || cut_countdown > 0)
       return;
     forever begin
       if (gap_left > 0) begin
@@ -675,9 +741,55 @@ module mdet_tb;
           core_reset_request = 1;
           return;
         end
+        OP_DRAIN: begin
+          if (pending.size() != 0)
+            return;
+          schedule_index++;
+        end
+        OP_SLOT: begin
+          slot_check = 1;
+          schedule_index++;
+        end
+        OP_CUT: begin
+          if (entry.arg % 4 == CUT_HELD || entry.arg % 4 == CUT_IDLE_HELD) begin
+            sink_force_low = 1;
+            if (pending.size() != 0 && !out_stall_previous)
+              return;
+          end
+
+          // the beat after the cut must be one that the block would take now
+          if (entry.arg % 4 == CUT_TAKEN && !ready_seen)
+            return;
+          cut_mode      = entry.arg % 4;
+          cut_lag       = entry.arg / 4;
+          cut_position  = entry.segment;
+          cut_offered   = 0;
+          cut_take_step = -1;
+          schedule_index++;
+          cut_index = schedule_index;
+          if (cut_mode == CUT_TAKEN || cut_mode == CUT_HELD)
+            cut_line = schedule[schedule_index].arg;
+          cuts++;
+          core_reset_length = core_reset_minimum;
+
+          // rst_n falls in the next cycle and the core enters reset two cycles later
+          if (cut_mode == CUT_TAKEN && cut_lag >= 2) begin
+            in_valid        = 1;
+            in_data         = case_line[cut_line][127:0];
+            presented_index = schedule_index;
+            cut_offered     = 1;
+            schedule_index++;
+            cut_countdown   = cut_lag - 2;
+          end
+          if (cut_countdown == 0)
+            core_reset_request = 1;
+          return;
+        end
         default: begin
           if (source_idle_percent > 0 && clock_step != release_step && random_range(0, 99) < source_idle_percent)
             return;
+          if (slot_check && line_kind(entry.arg) == KIND_HEADER)
+            slot_offer_step = clock_step;
           in_valid        = 1;
           in_data         = case_line[entry.arg][127:0];
           presented_index = schedule_index;
@@ -698,6 +810,16 @@ module mdet_tb;
     entry  = schedule[presented_index];
     kind   = line_kind(entry.arg);
     framed = framer_take(in_data, edge_time);
+    if (cut_mode == CUT_TAKEN && presented_index == cut_index)
+      cut_take_step = clock_step;
+    if (slot_check && kind == KIND_HEADER) begin
+      if (clock_step - slot_offer_step > SLOT_WAIT_LIMIT)
+        report_error($sformatf("a header waited %0d cycles with one batch in flight after a core reset",
+                               clock_step - slot_offer_step));
+      else
+        slot_headers++;
+      slot_check = 0;
+    end
     if (framed != kind)
       report_error($sformatf("case line %0d has kind %0d, but the framing rules make it %0d",
                              entry.arg, kind, framed));
@@ -825,6 +947,15 @@ module mdet_tb;
         in_valid = 0;
 
       if (core_reset_active && clock_step == reset_enter_step) begin
+        if (cut_mode == CUT_TAKEN) begin
+          if (cut_take_step == clock_step - 1 - cut_lag)
+            cuts_taken++;
+          else
+            report_error($sformatf("beat %0d of the batch was not taken %0d cycles before the core entered reset",
+                                   cut_position, cut_lag + 1));
+        end
+        if (cut_mode != CUT_NONE)
+          report_cut();
         enter_core_reset();
         stream_armed = 1;
       end
@@ -872,7 +1003,35 @@ module mdet_tb;
                                  out_data_previous, sample_out_data));
       end
 
+      // beat of a cut batch
+      if (cut_countdown > 0) begin
+        cut_countdown--;
+        if (cut_countdown == 0)
+          core_reset_request = 1;
+      end
+      if (cut_mode == CUT_TAKEN && core_reset_active && !cut_offered && clock_step == reset_enter_step - 1 - cut_lag) begin
+        in_valid        = 1;
+        in_data         = case_line[cut_line][127:0];
+        presented_index = schedule_index;
+        cut_offered     = 1;
+        schedule_index++;
+      end
+      if (cut_mode == CUT_HELD && in_window) begin
+        in_valid        = 1;
+        in_data         = case_line[cut_line][127:0];
+        presented_index = -1;
+        if (!cut_offered)
+          cuts_held++;
+        cut_offered = 1;
+      end
+      if (cut_mode != CUT_NONE && !core_reset_active && clock_step == release_step) begin
+        if (cut_mode == CUT_HELD)
+          in_valid = 0;
+        sink_force_low = 0;
+      end
+
       // source
+      ready_seen = sample_in_ready;
       if (!in_valid && !in_window)
         source_fetch();
       if (in_valid && !in_window && !sample_in_ready && framer_state == FRAME_R)
@@ -898,6 +1057,11 @@ module mdet_tb;
           report_error($sformatf("out_data %h has unknown bits", sample_out_data));
         take_output(sample_out_data);
         last_progress_step = clock_step;
+      end
+      if (cut_mode != CUT_NONE && !core_reset_active && clock_step == release_step) begin
+        release_headers += in_fire;
+        release_sinks   += (out_ready === 1'b1);
+        cut_mode = CUT_NONE;
       end
       in_fire_previous   = in_fire;
       out_stall_previous = sample_out_valid && !out_ready;
@@ -1648,6 +1812,77 @@ module mdet_tb;
       report_error($sformatf("errors case made %0d core resets, expected 2", core_release_count - 1));
   endtask
 
+  // one cut batch, the checked batch, and a short batch whose header must find the other slot free,
+  // taking the modulations in turn
+  function automatic void schedule_cut(int position, int argument);
+    int modulation;
+    int first;
+    modulation = cuts_planned % 3;
+    first      = batch_first_line[3 * modulation];
+    cuts_planned++;
+    if (argument % 4 == CUT_TAKEN)
+      taken_planned++;
+    if (argument % 4 == CUT_HELD)
+      held_planned++;
+    if ((argument % 4 == CUT_HELD && position > 6) || argument % 4 == CUT_IDLE_HELD)
+      output_planned++;
+    for (int i = 0; i < 18; i++) begin
+      if (i == position)
+        schedule_add(OP_CUT, argument, position, 0);
+      schedule_add(OP_LINE, first + i, 0, 0);
+    end
+    if (position == 18)
+      schedule_add(OP_CUT, argument, position, 0);
+    schedule_add_batch(3 * modulation + 1, 0, 0);
+    schedule_add(OP_SLOT, 0, 0, 0);
+    schedule_add_batch(3 * modulation + 2, 0, 0);
+    schedule_add(OP_DRAIN, 0, 0, 0);
+  endfunction
+
+  // A core reset at every beat position of a 12-vector batch: the header,
+  // the five R beats, the twelve vectors (beats 6 to 17) and the end of the
+  // batch (18). Each reset has the minimum length and is followed by a
+  // header in its first cycle with out_ready high, and by a checked batch.
+  task automatic test_reset_beats();
+    load_case("reset_beats", 1);
+    if (batch_first_line.size() != 9) begin
+      report_error($sformatf("reset_beats case has %0d batches, not 9", batch_first_line.size()));
+      return;
+    end
+    for (int b = 0; b < 9; b++) begin
+      if (batch_size[b] != (b % 3 == 2 ? 1 : 12)) begin
+        report_error($sformatf("reset_beats batch %0d holds %0d vectors", b, batch_size[b]));
+        return;
+      end
+    end
+    set_config(CFG_ALTERNATE);
+
+    // vector j also taken j + 2 cycles before the reset, which covers its
+    // dispatch to a lane, its root issue and its first children
+    for (int position = 0; position < 18; position++) begin
+      schedule_cut(position, CUT_TAKEN);
+      schedule_cut(position, CUT_HELD);
+      if (position >= 6)
+        schedule_cut(position, CUT_TAKEN + 4 * (position - 5));
+    end
+    schedule_cut(18, CUT_IDLE);
+    schedule_cut(18, CUT_IDLE_HELD);
+
+    sink_high_percent = 100;
+    source_enabled    = 1;
+    background_start(6);
+    wait_stream_done();
+    background_stop();
+    check_counters_quiet();
+    $display("core resets cut into a batch: %0d, beat taken before the reset %0d, beat offered through the reset %0d, output held by out_ready %0d, header taken in the first cycle after %0d, out_ready high there %0d, second header with a free slot %0d",
+             cuts, cuts_taken, cuts_held, cuts_output_held, release_headers, release_sinks, slot_headers);
+    if (cuts != cuts_planned || cuts_taken != taken_planned || cuts_held != held_planned ||
+        cuts_output_held != output_planned || release_headers != cuts_planned || release_sinks != cuts_planned ||
+        slot_headers != cuts_planned)
+      report_error($sformatf("the resets did not land as planned: %0d cuts, %0d taken, %0d held, %0d with an output held",
+                             cuts_planned, taken_planned, held_planned, output_planned));
+  endtask
+
   task automatic test_core_reset();
     load_case("traffic", 1);
     set_config(CFG_ALTERNATE);
@@ -1985,6 +2220,7 @@ module mdet_tb;
       "backpressure": test_backpressure();
       "errors":       test_errors();
       "core_reset":   test_core_reset();
+      "reset_beats":  test_reset_beats();
       "fabric_reset": test_fabric_reset();
       "both_resets":  test_both_resets();
       "config":       test_config();
@@ -2046,6 +2282,28 @@ module mdet_tb;
     reset_hook_enabled  = 0;
     reset_hook_waiting  = 0;
     reset_hook_go       = 0;
+    cut_mode            = CUT_NONE;
+    cut_position        = 0;
+    cut_line            = 0;
+    cut_index           = -1;
+    cut_lag             = 0;
+    cut_countdown       = 0;
+    cut_take_step       = -1;
+    cut_offered         = 0;
+    slot_check          = 0;
+    slot_offer_step     = 0;
+    slot_headers        = 0;
+    ready_seen          = 0;
+    cuts_planned        = 0;
+    taken_planned       = 0;
+    held_planned        = 0;
+    output_planned      = 0;
+    cuts                = 0;
+    cuts_taken          = 0;
+    cuts_held           = 0;
+    cuts_output_held    = 0;
+    release_headers     = 0;
+    release_sinks       = 0;
     vectors_accepted    = 0;
     vectors_lost        = 0;
     outputs_checked     = 0;
