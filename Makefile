@@ -208,10 +208,13 @@ ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 
 # Every stage from a clean checkout, the whole sign-off and the own checks;
 # the target fails if either fails.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= build/signoff/$(BLOCK)
+
 signoff:
 	$(MAKE) gds handoff pictures
-	@signoff run signoff/$(BLOCK).toml -j 4 --out build/signoff/$(BLOCK); status=$$?; \
-	$(MAKE) --no-print-directory own-checks PARASITICS=build/signoff/$(BLOCK)/parasitics; own=$$?; \
+	@signoff run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory own-checks PARASITICS=$(SIGNOFF_OUT)/parasitics; own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0
 
 # ----------------------------------------------------------------------------
@@ -220,14 +223,13 @@ signoff:
 
 RELEASE := build/signoff/release
 
-# Every stage from a clean checkout, the release bars, the own checks and the
-# hand-off checks with their faults; the target fails if any fails, and ends
-# by checking the views against their checksum list.
+# make signoff with the release bars, then the hand-off checks with their
+# faults; the target fails if any fails, and ends by checking the views
+# against their checksum list.
 release:
-	$(MAKE) gds handoff
 	@failed=""; \
-	signoff run signoff/$(BLOCK).toml --release -j 4 --out $(RELEASE) || failed="$$failed signoff"; \
-	for check in own-checks check-model check-final check-sdc handoff-faults; do \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE) || failed="$$failed signoff"; \
+	for check in check-model check-final check-sdc handoff-faults; do \
 	    $(MAKE) --no-print-directory $$check PARASITICS=$(RELEASE)/parasitics || failed="$$failed $$check"; \
 	done; \
 	(cd $(HANDOFF) && sha256sum --check --quiet SHA256SUMS) || failed="$$failed checksums"; \
