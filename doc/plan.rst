@@ -276,8 +276,8 @@ sorter banks 1,370 and each record path 1,000.
 The specification's 50,000 cells is an estimate, and the block deviates
 from it. ``LANES`` = 2 is the count nearest it, and at that count the
 planned size is corrected to the measured one: 93,706 cells at first
-synthesis and 92,397 by sign-off's count of the final netlist (run
-``signoff-6``). The cause is the enumerator's parent sets, 6,480 flops a
+synthesis and 92,587 by sign-off's count of the final netlist (run
+``signoff-7``). The cause is the enumerator's parent sets, 6,480 flops a
 lane, which the schedule needs to keep three levels in flight. The design
 is neither padded nor cut to meet the estimate. The planned size of the
 specification's size check is 100,000 cells, which the netlist meets. The sorter loop is a 20-bit
