@@ -271,7 +271,9 @@ LANES   Cells    Flops    Area (um2)
 
 A lane holds about 10,400 flops, of which the three parent sets of the
 enumerator hold 6,480 (36 entries of sorted children and a residual), the
-sorter banks 1,370 and each record path 1,000.
+sorter banks 1,370 and each record path 1,000. The sorter loop is a 20-bit
+compare fanned out to 11 entries and a one-place shift, with no multiplier
+or SRAM access, and closed with 72 ps or more of setup slack at placement.
 
 The specification's 50,000 cells is an estimate, and the block deviates
 from it. ``LANES`` = 2 is the count nearest it, and at that count the
@@ -280,9 +282,7 @@ synthesis and 92,587 by sign-off's count of the final netlist (run
 ``signoff-7``). The cause is the enumerator's parent sets, 6,480 flops a
 lane, which the schedule needs to keep three levels in flight. The design
 is neither padded nor cut to meet the estimate. The planned size of the
-specification's size check is 100,000 cells, which the netlist meets. The sorter loop is a 20-bit
-compare fanned out to 11 entries and a one-place shift, with no multiplier
-or SRAM access, and closed with 72 ps or more of setup slack at placement.
+specification's size check is 100,000 cells, which the netlist meets.
 
 9 Clock tree and routing
 ========================
