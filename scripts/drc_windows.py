@@ -94,10 +94,11 @@ def read_run(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--require", type=float, default=90.0, help="share of windows, percent")
+    parser.add_argument("--map", action="store_true", help="print the die's windows, north up")
     parser.add_argument("runs", nargs="+", help="sign-off output folders")
     options = parser.parse_args()
 
-    covered = set()
+    covered = {}
     die_windows = None
     failed = False
     print(f"{'run':40} {'drc':5} {'markers':>7} {'windows':>7} {'placed':>6} {'new':>5}")
@@ -130,10 +131,15 @@ def main():
             if tile in placed:
                 sys.exit(f"FAIL {path}: tile {tile} is already checked in the same run")
             placed.add(tile)
-        new = placed - covered
-        covered |= placed
+        new = placed - set(covered)
+        for tile in placed:
+            covered[tile] = covered.get(tile, 0) + 1
         print(f"{folder:40} {status:5} {markers:7} {checked:7} {len(placed):6} {len(new):5}")
 
+    if options.map:
+        print("draws a window was checked in, 0 for none, west edge left, north edge up")
+        for row in range(rows - 1, -1, -1):
+            print("".join(str(min(covered.get((column, row), 0), 9)) for column in range(columns)))
     share = 100.0 * len(covered) / die_windows
     print(f"covered {len(covered)} of {die_windows} windows ({share:.1f}%), required {options.require:.1f}%")
     if failed:
