@@ -100,3 +100,44 @@ DR-25  At ``LANES`` = 4 batches of 6 or 7 vectors   minor    None at ``LANES`` =
 DR-26  ``ahb_hreadyout`` is high in reset but a     minor    High only while ``hresetn`` is low; an       bench run ``fabric_reset``
        transfer in the reset tail needs a wait               access in the tail gets wait states
 ====== ============================================ ======== ============================================ ==========================================
+
+4 Review of the landed design
+=============================
+
+The signed-off block of run ``signoff-6`` was reviewed as landed, with its
+sign-off report, its equivalence job and its pictures. Each finding was
+settled at its cause and the table gives the fix and the test or run that
+covers it. The runs are recorded in ``runs/``.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+RV-01  The equivalence job takes every x of the     serious  ``mdet_llr`` reads its output buffer through equivalence of the placed and the final
+       RTL as a don't-care, because ``mdet_llr``             a compare with each entry's number, so an    netlists with the RTL's x left free
+       reads a six-entry buffer with a three-bit             index past the last entry reads empty; the   (run ``signoff-7``, ``make equivalence``
+       index, which weakens the proof of the whole           job leaves x free                            and ``equivalence-final``)
+       block
+RV-02  Sign-off's drc checks 94 of the die's 468    serious  The drc check was run again with seeds 1 to  ``scripts/drc_windows.py`` over the runs
+       windows, so most of the die is never checked          8: nine draws checked 322 windows (68.8%)    of ``runs/drc_coverage.rst``
+                                                             with no judged marker; the draws level off
+                                                             at about 340 windows, so 90% is not reached
+                                                             (open)
+RV-03  The clk tree reaches its registers between   minor    None: on the final layout the registers lie  ``make clock-spread`` (run record
+       203 and 303 ps at SS, against a 40 ps skew            within 31.1 ps nominal; the range adds the   ``clock_spread.rst``)
+       bound                                                 SRAM lead and the derates, and the spread
+                                                             costs the worst setup path 10.2 ps of its
+                                                             56.7 ps
+RV-04  The core reset is applied at six random      minor    Bench run that resets the core at every      bench run ``reset_beats`` (50 resets)
+       points, so a reset during the R beats or              beat position of a 12-vector batch and
+       between dispatch and root issue is left to            after it, at the minimum length, with a
+       chance                                                header taken in the first cycle after
+RV-05  The sorter's bank 0 entry 3 valid-bit        minor    The ``ties`` run also plays the ``entries``  bench run ``ties``; hand-applied faults
+       mutant is caught only where a four-parent             case, whose batches fill and pop every       of every entry's valid bit in each bank
+       vector lands on lane 0, bank 0                        entry of whichever bank a level runs on      of both lanes (``runs/valid_bits.rst``)
+RV-06  The routed picture is 311 x 453 pixels and   minor    ``make pictures`` draws the routed layout    ``doc/images``, rebuilt by
+       shows nothing readable                                and the placement by unit at 0.21 um a       ``make signoff``
+                                                             pixel, labelled
+RV-07  Two lanes give one carrier 61.4 M            minor    Stated beside the throughput in the          integration notes, section on
+       vectors/s from three instances, against               integration notes and the README             throughput
+       92.2 M at three lanes
+====== ============================================ ======== ============================================ ==========================================

@@ -24,7 +24,7 @@ checksums, which the release record repeats.
 View                Contents                                                  Made by
 =================== ========================================================= ===============================================
 ``mdet.gds``        layout, standard cells and SRAMs as instances             stream of the final DEF with the kit's cell GDS
-``mdet.lef``        outline, pins, obstructions on M1 to M7, VDD and VSS       abstract writer of the router, obstructions
+``mdet.lef``        outline, pins, obstructions on M1 to M7, VDD and VSS      abstract writer of the router, obstructions
                     pins on the M8 and M9 straps                              kept on M1 to M7 only
 ``mdet.v``          final netlist with the four scan chains, without tap,     netlist writer of the router
                     fill and decap cells

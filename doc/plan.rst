@@ -168,12 +168,12 @@ reserved in acceptance order by the unpacker, which also writes the tag.
 The block has two asynchronous clocks. The table below gives their
 constraints in both modes.
 
-========= ======================== ============ ==========================
+========= ======================== ============== ==========================
 Clock     Mode ``func``            Mode ``shift`` Uncertainty hold, setup
-========= ======================== ============ ==========================
-``clk``   1017.25 ps (983.04 MHz)  10 ns        10 ps, 30 ps
-``hclk``  2500 ps (400 MHz)        10 ns        10 ps, 75 ps
-========= ======================== ============ ==========================
+========= ======================== ============== ==========================
+``clk``   1017.25 ps (983.04 MHz)  10 ns          10 ps, 30 ps
+``hclk``  2500 ps (400 MHz)        10 ns          10 ps, 75 ps
+========= ======================== ============== ==========================
 
 The period of ``clk`` is 983.04 MHz rounded down to the picosecond. Timing
 uses 5% derates early and late on cells and nets at SS (setup) and at SS

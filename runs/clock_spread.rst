@@ -87,7 +87,35 @@ paths 3.0 ps at SS and 2.2 ps at FF, which is within the 40 ps the tree was
 built for. The tree was left as it is. What the worst paths lose to the
 derates follows the insertion delay (268 ps mean at SS), not the spread.
 
-4 Not checked
+4 Final layout
+==============
+
+The RTL change of review finding RV-01 rebuilt every stage, so the report
+was run again on the final layout with the parasitics of run ``signoff-7``
+(``make clock-spread``, 4 threads, 3.9 minutes). Without derates the
+registers of clk lie within 31.1 ps at SS (262.6 to 293.7 ps, mean
+276.1 ps) and 22.1 ps at FF, and the SRAM clock pins stand 227.7 to
+240.2 ps nominal at SS, ahead of the registers by design. The table below
+gives the worst path of each check.
+
+===================== ======== ========== ============ ======== ============================================
+Check                 Slack    Timed skew Nominal skew CRPR     Path
+===================== ======== ========== ============ ======== ============================================
+Setup, SS             56.7 ps  -56.4 ps   -10.2 ps     18.1 ps  slot ``r_diag[1]`` to ``u_enum.diag_square[1][21]``
+Hold, SS              25.9 ps  +57.5 ps   +14.0 ps     17.6 ps  ``u_resid.cand_path[4]`` to ``u_llr.cand_path_q[52]``
+Hold, FF              6.6 ps   +30.7 ps   +5.9 ps      10.3 ps  ``u_resid.cand_path[4]`` to ``u_llr.cand_path_q[52]``
+===================== ======== ========== ============ ======== ============================================
+
+On this layout the spread costs the worst setup path 10.2 ps, because its
+launch register sits behind a slot's R gate (301.7 ps late) and its capture
+register is ungated in the enumerator. Over the 20 worst paths the nominal
+skew against the check is at most 13.3 ps for setup and 15.3 ps for hold at
+SS, and 7.3 ps for hold at FF, inside the 40 ps bound the tree was built
+for. Every check still has margin, so the tree was not rebuilt: balancing
+the gated branches against the ungated ones could win back at most about
+10 ps on the worst setup path, at the price of a new layout.
+
+5 Not checked
 =============
 
 The report covers the functional mode at SS and FF. TT, shift mode and the
