@@ -13,8 +13,8 @@ cts-leaf-chains,2026-12-25,2,clock tree,102611,25620,17353,24.4,0.0,9.9,,,cts_sc
 cts-sram-nearest-net,2026-12-25,2,clock tree,,25620,,,,,,,cts_sram_clock.rst
 route-no-port-buffers,2026-12-25,2,routing,103047,25620,17409,39.1,0.0,6.6,0,0,route_port_buffers.rst
 route-port-buffers,2026-12-25,2,routing,103294,25620,17409,44.8,0.0,7.7,0,0,route_port_buffers.rst
-equivalence-x-free,2026-12-25,2,routing,,25620,,,,,,,equivalence_x.rst
-equivalence-x-dont-care,2026-12-25,2,routing,,25620,,,,,,,equivalence_x.rst
+equivalence-x-free,2026-12-25,2,routing,,25620,,,,,,,../tools/logs/equivalence_x.rst
+equivalence-x-dont-care,2026-12-25,2,routing,,25620,,,,,,,../tools/logs/equivalence_x.rst
 route-final,2026-12-25,2,routing,101993,25620,17342,56.4,0.0,4.2,0,0,route_port_buffers.rst
 signoff-1,2026-12-25,2,sign-off,103294,25620,17409,44.8,0.0,7.7,0,176,signoff_first.rst
 signoff-2,2026-12-25,2,sign-off,101993,25620,17342,56.4,0.0,4.2,0,187,signoff_first.rst
@@ -23,3 +23,8 @@ signoff-4,2026-12-25,2,sign-off,101867,25620,17332,56.7,0.0,5.0,0,0,signoff_reco
 signoff-5,2026-12-25,2,sign-off (clean checkout),101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
 signoff-6,2026-12-25,2,sign-off (clean checkout),101867,25620,17332,56.7,0.0,5.0,0,0,signoff_record.rst
 clock-spread-signoff6,2026-12-25,2,clock analysis,101867,25620,17332,56.7,0.0,5.0,0,0,clock_spread.rst
+signoff-7,2026-12-25,2,sign-off (recorded),101475,25620,17302,56.7,0.0,6.6,0,0,signoff_record.rst
+drc-seeds,2026-12-25,2,drc seeds 1 to 8,101475,25620,17302,,,,,0,drc_coverage.rst
+clock-spread-final,2026-12-25,2,clock analysis,101475,25620,17302,56.7,0.0,6.6,0,0,clock_spread.rst
+bench-review,2026-12-25,2,bench faults by hand,,,,,,,,,valid_bits.rst
+equivalence-x-free-fixed,2026-12-25,2,routing,101475,25620,17302,,,,,,../tools/logs/equivalence_x.rst
