@@ -291,17 +291,17 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only word accesses
 (``ahb_hsize`` = 2) to the addresses below are legal. The table below lists
 the registers.
 
-======= ============ ====== ===========================================
-Offset  Name         Access Fields (reset value)
-======= ============ ====== ===========================================
-0x000   ``ID``       RO     31:0 constant 0x4D444554
-0x004   ``LLR_CFG``  RW     7:0 SCALE (0x08), 12:8 CLIP (0x1F)
-0x008   ``STATUS``   RO     0 FRAMING (0), 1 CFG_SYNCED (0)
-0x00C   ``VECTORS``  RO     31:0 output beats transferred (0)
-0x010   ``BATCHES``  RO     31:0 legal headers accepted (0)
-0x014   ``MOD_ERRORS`` RO   15:0 headers with reserved modulation (0)
-0x018   ``PARAMS``   RO     2:0 LANES, 7:4 output-buffer entries
-======= ============ ====== ===========================================
+======= ============== ====== ===========================================
+Offset  Name           Access Fields (reset value)
+======= ============== ====== ===========================================
+0x000   ``ID``         RO     31:0 constant 0x4D444554
+0x004   ``LLR_CFG``    RW     7:0 SCALE (0x08), 12:8 CLIP (0x1F)
+0x008   ``STATUS``     RO     0 FRAMING (0), 1 CFG_SYNCED (0)
+0x00C   ``VECTORS``    RO     31:0 output beats transferred (0)
+0x010   ``BATCHES``    RO     31:0 legal headers accepted (0)
+0x014   ``MOD_ERRORS`` RO     15:0 headers with reserved modulation (0)
+0x018   ``PARAMS``     RO     2:0 LANES, 7:4 output-buffer entries
+======= ============== ====== ===========================================
 
 Unwritten bits read as 0. Counters wrap. Every access completes with no
 wait state and an OKAY response, except:

@@ -2,9 +2,9 @@
 .. place_regions.rst : placement of the shared units in the west column
 .. ===========================================================================
 
-==========================================
+===========================================
 Run record: shared units in the west column
-==========================================
+===========================================
 
 1 Cause
 =======
