@@ -114,7 +114,7 @@ The model ranges are read at a sharp input edge, and the means with a BUFx2
 driving the clock pin and the 5% derate. The chip's clock tree must reach
 the macro's clock pins early by the mean insertion delay, so that the
 macro's port registers switch with the chip's registers that talk to them.
-Within the macro the registers of ``clk`` lie within 42.7 ps of one another
+Within the macro the registers of ``clk`` lie within 31.1 ps of one another
 without derates (record ``clock_spread.rst``).
 
 4 Port budgets
