@@ -118,7 +118,7 @@ RV-01  The equivalence job takes every x of the     serious  ``mdet_llr`` reads 
        index, which weakens the proof of the whole           job leaves x free                            and ``equivalence-final``)
        block
 RV-02  Sign-off's drc checks 94 of the die's 468    serious  The drc check was run again with seeds 1 to  ``scripts/drc_windows.py`` over the runs
-       windows, so most of the die is never checked          8: nine draws checked 322 windows (68.8%)    of ``runs/drc_coverage.rst``
+       windows, so most of the die is never checked          10: eleven draws checked 332 windows (70.9%) of ``runs/drc_coverage.rst``
                                                              with no judged marker; the draws level off
                                                              at about 340 windows, so 90% is not reached
                                                              (open)
