@@ -121,6 +121,11 @@ $(FINAL_DIR)/$(BLOCK).def: $(BUILD)/$(FINAL).odb
 $(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).def flow/stream_gds.py
 	$(call stream,$<,$@,$(KIT_LEFS),$(KIT_GDS),$(MACROS))
 
+# Date of the source for the views' headers: the last commit's, or the
+# settings file's outside a checkout.
+SOURCE_DATE := $(shell git log -1 --format=%cd --date=format:'%H:%M:%S %A %B %d, %Y' 2>/dev/null \
+                  || date -r $(SETTINGS) '+%H:%M:%S %A %B %d, %Y')
+
 $(BUILD)/handoff.stamp: $(FINAL_DIR)/$(BLOCK).gds FORCE
 	@$(STAMP) $@ $(FINAL_DIR)/$(BLOCK).gds $(FINAL_DIR)/$(BLOCK).def $(BUILD)/$(FINAL).odb \
 	    flow/handoff.tcl flow/handoff_parasitics.tcl $(FLOW_LIB) $(SDC)
@@ -130,7 +135,7 @@ $(BUILD)/handoff.stamp: $(FINAL_DIR)/$(BLOCK).gds FORCE
 $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.stamp
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	@env BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) $(VIEWER) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 \
+	@env BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) SOURCE_DATE="$(SOURCE_DATE)" $(VIEWER) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
 	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/layout.log,STAGE=$(FINAL) VIEW=layout)
 	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/shift.log,STAGE=$(FINAL) VIEW=shift)

@@ -46,10 +46,11 @@ define_process_corner -ext_model_index 0 rcmax
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $work_dir/$block.spef
 
-# Name divider
+# Name divider and date
 # Flat names keep a '/' where synthesis kept a module (the reset
 # synchronizers), so the file names '|' as its divider and every name reads
-# whole.
+# whole. The date is the source's, so that two builds of one commit give the
+# same file.
 set source  [open $work_dir/$block.spef]
 set target  [open $handoff_dir/${block}_rcmax.spef w]
 set divided 0
@@ -57,6 +58,9 @@ while {!$divided && [gets $source line] >= 0} {
     if {$line eq "*DIVIDER /"} {
         set line "*DIVIDER |"
         set divided 1
+    }
+    if {[string match "*DATE *" $line]} {
+        set line "*DATE \"$::env(SOURCE_DATE)\""
     }
     puts $target $line
 }

@@ -86,7 +86,11 @@ for index in layout.layer_indexes():
     copied += shapes.size()
     top.shapes(drawn).insert(shapes)
 
-layout.write(design_gds, technology.save_layout_options)
+# The GDS is written without timestamps, so that two builds of one commit
+# give the same file.
+save_options = technology.save_layout_options
+save_options.gds2_write_timestamps = False
+layout.write(design_gds, save_options)
 print(f"top {top.name}, {len(used)} cells used, {len(library_cells & used)} from the kit's GDS, "
       f"black boxes {boxes}, {copied} pin shapes copied to the drawn datatype")
 print(f"PASS wrote {design_gds}")
