@@ -90,3 +90,8 @@ cannot reach 90% of the die's windows.
 
 The 90% of windows asked for was not reached: 136 windows, mostly over the
 SRAMs and along the east edge, were never checked by sign-off's drc.
+
+A run of the flow's KLayout deck on the whole GDS, in deep mode with 8
+threads, was tried as a stand-in for the windows never drawn. After two
+hours it was still in the gate spacing rules (GATE.S.2) and held 34 GB, so
+it was stopped and gave no result.
