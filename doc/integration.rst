@@ -111,9 +111,12 @@ FF     164.9 ps     124.3 to 171.9 ps        49.5 ps      33.8 to 40.8 ps
 ====== ============ ======================== ============ ========================
 
 The model ranges are read at a sharp input edge, and the means with a BUFx2
-driving the clock pin and the 5% derate. The chip's clock tree must reach
-the macro's clock pins early by the mean insertion delay, so that the
-macro's port registers switch with the chip's registers that talk to them.
+driving the clock pin and the 5% derate. The chip's clock tree must deliver
+the clock to the macro's clock pin earlier than to the chip's registers that
+exchange data with the macro, by the mean insertion delay of the table (for
+``clk`` 267.8 ps at SS and 164.9 ps at FF), so that the macro's port
+registers and the chip's switch together. The port budgets of section 4
+hold only with the tree balanced so.
 Within the macro the registers of ``clk`` lie within 31.1 ps of one another
 without derates (record ``clock_spread.rst``).
 
