@@ -248,6 +248,14 @@ def sixth_child_batch(rng):
     return batch(rng, 12, 2, r=r, vectors=vectors)
 
 
+def random_rows(rng, r, levels):
+    """Random diagonal and off-diagonal entries of the rows below LEVELS."""
+    for level in range(levels):
+        r[level][level] = rng.randrange(100, 400)
+        for j in range(level + 1, 8):
+            r[level][j] = rng.randrange(-100, 101)
+
+
 def zero_channel_batch(rng, count):
     """64-QAM with R = 0: every child has distance 0 at every level."""
     r = [[0] * 8 for _ in range(8)]
@@ -277,10 +285,7 @@ def four_parent_batch(rng, count, mod):
         r[7][7] = rng.randrange(1000, 1401)
         r[6][6] = rng.randrange(1000, 1401)
         r[5][5] = rng.randrange(40, 81)
-    for level in range(first):
-        r[level][level] = rng.randrange(100, 400)
-        for j in range(level + 1, 8):
-            r[level][j] = rng.randrange(-100, 101)
+    random_rows(rng, r, first)
 
     vectors = []
     for _ in range(count):
@@ -353,10 +358,7 @@ def staircase_batch(rng, count):
     for level in (7, 6, 5):
         r[level][level] = round(16 * gaps[level] ** 0.5)
     r[4][4] = rng.randrange(40, 81)
-    for level in range(4):
-        r[level][level] = rng.randrange(100, 400)
-        for j in range(level + 1, 8):
-            r[level][j] = rng.randrange(-100, 101)
+    random_rows(rng, r, 4)
 
     vectors = []
     for _ in range(count):
@@ -390,10 +392,7 @@ def eight_parent_batch(rng, count):
     r = [[0] * 8 for _ in range(8)]
     r[7][7] = rng.randrange(1400, 1801)
     r[6][6] = rng.randrange(10, 21)
-    for level in range(6):
-        r[level][level] = rng.randrange(100, 400)
-        for j in range(level + 1, 8):
-            r[level][j] = rng.randrange(-100, 101)
+    random_rows(rng, r, 6)
 
     vectors = []
     for _ in range(count):
