@@ -56,14 +56,17 @@ the final layout with sign-off's parasitics. A model may be at most 3 ps
 optimistic, for table interpolation and the lumped pin load, and at most
 15 ps pessimistic, because the router's timer reads the state-dependent arcs
 of complex cells (AO332x1 and the like) more quickly than sign-off's timer.
+In run ``release-1`` the models were at most 1.9 ps optimistic (hold at FF)
+and 12.6 ps pessimistic (hold at SS), and their insertion delays within
+1.1 ps of flat timing.
 ``make check-lef`` holds the abstract to the outline, pin plan and layers
 below, and ``make check-sdc`` shows that each SDC stands alone.
 
 2 Outline and pins
 ==================
 
-The die is 172.314 x 256.230 um (44,152.0 um2) with its long edge on the
-west, and the core is 167.994 x 251.910 um. The pins follow the table below
+The die is 172.314 x 256.230 um (44,152.0 um2, run ``signoff-7``) with its
+long edge on the west, and the core is 167.994 x 251.910 um. The pins follow the table below
 from the south end of the west edge and from the west end of the north
 edge, each 0.5 um long. The east and south edges have no pins, so the macro
 may abut other blocks there.
@@ -174,7 +177,8 @@ Reset       Minimum low time                      Effect
 
 Four scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Each stage
 inverts the data. With ``test_mode`` high the reset pins reach the flops
-directly past their synchronizers. The table below gives the chains.
+directly past their synchronizers. The table below gives the chains, as the
+scan shift check of run ``signoff-7`` flushed them.
 
 ====== ====== ========
 Chain  Clock  Flops
@@ -212,7 +216,7 @@ Static drop, VSS       8.27 mV, 1.18%
 ============
 
 One instance accepts a vector every 48 ``clk`` cycles for batches of 4 to
-12 vectors, which is 20.48 M vectors/s at 983.04 MHz (a batch of one takes
+12 vectors (run ``signoff-7``), which is 20.48 M vectors/s at 983.04 MHz (a batch of one takes
 108 cycles). The three instances of one carrier therefore accept 61.4 M
 vectors/s, against 92.2 M vectors/s for three instances of a three-lane
 macro. The macro has two lanes because its first synthesis at two lanes came
