@@ -29,3 +29,4 @@ clock-spread-final,2026-12-25,2,clock analysis,101475,25620,17302,56.7,0.0,6.6,0
 bench-review,2026-12-25,2,bench faults by hand,,,,,,,,,valid_bits.rst
 equivalence-x-free-fixed,2026-12-25,2,routing,101475,25620,17302,,,,,,../tools/logs/equivalence_x.rst
 drc-seeds-9-10,2026-12-25,2,drc seeds 9 and 10,101475,25620,17302,,,,,0,drc_coverage.rst
+release-1,2026-12-25,2,release (clean checkout 81c2666),101475,25620,17302,56.7,0.0,6.6,0,0,release.rst
