@@ -7,7 +7,7 @@ reference model in `model/`. It is built as one flat ASAP7 hard macro,
 `mdet`, with a 983.04 MHz core clock, a 400 MHz AHB-Lite register clock and
 two 64x256 SRAMs in each detector lane. `LANES` is 2, the lane count whose
 first synthesis came nearest 50,000 cells, so the block accepts one vector
-every 48 cycles (20.5 M vectors/s).
+every 48 cycles (20.48 M vectors/s).
 
 ![Placed cells coloured by unit](doc/images/mdet_placement_small.png)
 
@@ -18,50 +18,78 @@ north half and lane 0 in the south half. Full-size pictures of the
 All three are generated from the placed and final DEFs by `make pictures`,
 which `make signoff` also runs.
 
-The block is **signed off**: `make signoff` from a clean checkout of commit
-df2b2ed (run `signoff-6`) rebuilt every stage, gave `SIGNOFF PASS mdet: 29
-passed` and passed every one of the project's own checks. One target is
-not met: the block has 92,397 cells by sign-off's count, about 1.85 times
-the specification's 50,000, even at the smallest lane count; the locked
-planned size of 100,000 cells lets the size check pass. That and the other
-open items stand in `signoff/pending` and below. RTL freeze is declared at commit
-32ed35e: from there an RTL change needs a reason from a report, a review or
-a failing test.
+Release 1.0 is the block as signed off by run `release-2`: `make release`
+from a clean checkout of commit 93084fe rebuilt every stage, gave
+`SIGNOFF PASS` with the release bars, passed every one of the project's own
+checks and the hand-off checks, and built the views whose checksums stand in
+`runs/release.rst`. The integration notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/runs.csv`,
-`runs/signoff_report_excerpt.txt`).
+The table gives each target of the specification against the measured
+result, with the run that measured it (`runs/runs.csv`) and the commit that
+the run was made from. Runs `signoff-7`, `release-1` and `release-2` are of
+the same layout, with the same figures.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function | bit-exact with the model | 11 of 11 bench runs pass, also on the synthesised and final netlists | `signoff-6` (bench, gatesim) |
-| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles (20.48 M vectors/s) | `signoff-6` (goals) |
-| Lanes | 2 to 4, nearest 50,000 cells | 2 (93,706 cells; 3: 132,504; 4: 175,072) | `synth-lanes*` |
-| Mutants, coverage | sign-off bars | 100% and 100% of mutants, no survivor; lines 99.87%, branches 99.74% | `signoff-6` |
-| Core clock setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,764.6 ps (shift) | `signoff-6` (slack) |
-| Hold at SS and FF, routed | >= 0 | SS +16.4 ps, FF +5.0 ps (both modes) | `signoff-6` (slack) |
-| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +147.6, lane 1 +147.8 ps; hold FF +23.2, +23.4 ps | `signoff-6` (own check) |
-| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um, 53.0% after the scan swap (frozen) | `signoff-6` |
-| SLVT share | at most 25% | 3.86% | `signoff-6` (own check) |
-| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.29% (9.06 mV), VSS 1.18% | `signoff-6` (ir) |
-| Clock skew, clock-pin slew | sign-off bars | 39.6 ps, 37.6 ps at TT | `signoff-6` (clocks) |
-| Routing, LVS, crossings, equivalence | clean | passed | `signoff-6` |
-| DRC | no marker beyond a stock block's | passed, 0 judged markers | `signoff-6` (drc) |
+| Function | bit-exact with the model | 12 of 12 bench runs pass, also on the synthesised and final netlists | `signoff-7` (bench, gatesim), 3e79fc3 |
+| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles: 20.48 M vectors/s for one instance, 61.4 M for the three of a carrier (92.2 M with three-lane instances) | `signoff-7` (goals), 3e79fc3 |
+| Lanes and size | 2 to 4 lanes, about 50,000 cells | 2 lanes, the count nearest the estimate; 92,587 cells (93,706 at first synthesis; 3 lanes: 132,504) | `signoff-7` (size), `synth-lanes*` |
+| Mutants, coverage | sign-off bars | 30 of 30 and 20 of 20 mutants caught; lines 99.87%, branches 99.74% | `signoff-7`, 3e79fc3 |
+| Setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,748.2 ps (shift) | `signoff-7` (slack), 3e79fc3 |
+| Hold, SS and FF, routed | >= 0 | SS +25.9 ps, FF +6.6 ps (both modes) | `signoff-7` (slack), 3e79fc3 |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +119.1, lane 1 +94.1 ps; hold SS +57.4, +61.0 ps; hold FF +23.1, +24.7 ps | `signoff-7` (own check), 3e79fc3 |
+| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um (44,152.0 um2), 53.0% after the scan swap, 55.6% routed | `signoff-7` (goals, own check), 3e79fc3 |
+| SLVT share | at most 25% | 1.95% | `signoff-7` (own check), 3e79fc3 |
+| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.23% (8.62 mV), VSS 1.18% (8.27 mV) | `signoff-7` (ir), 3e79fc3 |
+| Power, TT, workload | reported | 57.8 mW | `signoff-7` (power), 3e79fc3 |
+| Clock skew, clock-pin slew | sign-off bars | 30.0 ps, 47.9 ps at TT | `signoff-7` (clocks), 3e79fc3 |
+| Routing, LVS, crossings, equivalence | clean | passed; the final netlist proved equal to the RTL with its x left free | `signoff-7`, 3e79fc3 |
+| DRC | no marker beyond a stock block's | 0 judged markers in every run; 332 of the 468 windows checked over eleven draws | `signoff-7`, `drc-seeds` |
+| Hand-off views | built, checked against the layout | models within 3 ps optimistic at SS and FF, abstract and constraints checked | `release-2`, 93084fe |
 
-## Open items and known weaknesses
+## Closed and open
 
-- Size: 92,397 cells against about 50,000 (`signoff/pending`, row
-  `lock-cells`). The enumerator's three parent sets hold 6,480 flops a
-  lane; `LANES` = 2 is the nearest count the specification allows.
-- The `ties` test that catches the sorter's entry-3 valid-bit mutant
-  reaches it only where a four-parent vector lands on lane 0, bank 0:
-  8 of its 40 vectors do.
-- The `core_reset` bench run resets at six random points in mid-traffic,
-  not at every beat position.
-- `mdet_llr` reads a 6-entry array with a 3-bit index, which is out of
-  range only in unreachable states; the equivalence proof takes the
-  unknown value there as a don't-care.
+The review of the landed design (`doc/design_review.rst`, section 4) was
+settled as follows. The output buffer of `mdet_llr` is read through a
+compare with each entry's number, and equivalence now leaves the RTL's x
+free. The clock spread was measured (`runs/clock_spread.rst`): the
+registers lie within 31.1 ps nominal, and the spread costs the worst setup
+path 10.2 ps of its 56.7 ps, so the tree was kept. The bench resets the core at
+every beat position (`reset_beats`) and reaches every sorter entry's valid
+bit in every bank (`runs/valid_bits.rst`). The pictures are readable and
+rebuilt by make.
+
+Still open or weak:
+
+- DRC windows: sign-off's drc draws 94 windows a run, and eleven draws
+  checked 332 of the die's 468 windows (70.9%), all without a judged
+  marker. The draws stop adding windows at about 340, so the 90% asked
+  for is out of reach by seeds (`runs/drc_coverage.rst`). A run of the
+  flow's deck on the whole GDS, tried in their place, was stopped after two
+  hours without a result.
+- Size: the block has about 1.85 times the specification's estimate of
+  50,000 cells at the smallest lane count, because the enumerator's parent
+  sets hold 6,480 flops a lane. The planned size is the measured one; it
+  is a deviation from the estimate, within the specification's planned
+  size of 100,000 cells.
+- Throughput: at two lanes one carrier's three instances accept 61.4 M
+  vectors/s, against 92.2 M at three lanes.
+- The sorter's shift-back condition at entries 0, 5 and 9 to 11 and a lost
+  clear at entry 11 change no output, so such mutants would survive.
+- The timing models cover the functional mode only, and the kit's single
+  RC corner makes the maximum and minimum SPEF files equal.
+- The own clock tree check reports the insertion range over every clock
+  pin, SRAMs and clock gates included; the spread among registers alone is
+  in `runs/clock_spread.rst`.
+
+## RTL freeze and release 1.0
+
+RTL freeze was declared at commit 32ed35e. The one change since, the output
+buffer select of `mdet_llr` (commit 147d98c), answers review finding RV-01.
+Release 1.0 is commit 93084fe, built and signed off by `make release`
+(run `release-2`).
 
 ## Using the repository
 
@@ -74,6 +102,11 @@ the flow through placement, the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF and the floorplan
 check (`scripts/ci.sh`). `make signoff` rebuilds every stage from a clean
 checkout and runs the whole sign-off with the project's own checks.
+`make release` does the same with the release bars, then checks the
+hand-off views (`make check-model`, `check-final`, `check-sdc` and their
+faults) and lists their checksums. `make handoff` builds the views alone
+into `build/mdet/handoff/`, `make pictures` draws the layout pictures and
+`make clock-spread` reports the clock arrival spread of the final layout.
 
 The project needs the `signoff` command, which is the sign-off of record;
 only its SIGNOFF PASS signs the block off. Synthesis, place and route,
