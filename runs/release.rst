@@ -52,3 +52,33 @@ streaming in every structure, and the SPEF its ``*DATE`` line. Commit
 93084fe writes the GDS without timestamps and the SPEF with the date of the
 last commit, and two builds of the views from it gave equal checksums
 (``make gds handoff`` twice, the GDS removed in between).
+
+2 Run release-2: release 1.0
+============================
+
+A fresh clone of commit 93084fe, with an empty ``HOME`` and no build
+folder, ran ``make release THREADS=8`` in 76 minutes, with the same result
+as ``release-1``: ``SIGNOFF PASS mdet: 29 passed`` with the release bars,
+the record check within 2% on all 23 figures, ``OWN CHECKS PASS``, both model
+checks, the abstract, floorplan and SDC checks and their three faults, and
+``RELEASE PASS``. The synthesis netlist and the final DEF are those of
+``signoff-7``. The table below gives the checksums of the views of release
+1.0 (``build/mdet/handoff/SHA256SUMS``).
+
+=================== ================================================================
+View                sha256
+=================== ================================================================
+``mdet.gds``        8d91b45d3f5258a644882760c5a6e9164a34cb600592a9b44fb5ad5147a4ca6d
+``mdet.lef``        168b4fd7995ed606a6f2b564fd7c657498911ad5e8a1dd797d0dbb3ab0994a65
+``mdet.v``          e4cfc1e223db936cfed6bf4e2ecc164c5b1fd4c1bebd0ab9cec79b2d467f83a2
+``mdet_func.sdc``   d2140379c3cfb93b311f9a2ca283d8eb4fd99455bc973b78605f920253788771
+``mdet_shift.sdc``  5764ea66a9c210c70df6aca72e69abaf045218a97a74c47277d7035442afeefa
+``mdet_SS.lib``     cb85fc052060974c553fc02306a14f17e170919a3e6b0f2fdf071526dad43554
+``mdet_FF.lib``     c46dfc226af7c8bf705b249c869decdc7fa6d1074462def67ff6937edbd54fff
+``mdet_rcmax.spef`` 2dd8e3ba6eb1ff2817b7d3b364a859f58ff03179c7e35c70c9db891a8c90fb76
+``mdet_rcmin.spef`` 2dd8e3ba6eb1ff2817b7d3b364a859f58ff03179c7e35c70c9db891a8c90fb76
+=================== ================================================================
+
+The GDS equals the one of a build of the views in another checkout, and
+every view but the SPEF equals those of ``release-1``; the SPEF differs
+only in its ``*DATE`` line, which now carries the date of the commit.
