@@ -35,7 +35,12 @@ lib_flags=""
 for lib in $libs $lib_dir/fakeram7_64x256.lib; do
     lib_flags="$lib_flags --lib $lib"
 done
-gatesyn ref --top "$block" -G LANES="$lanes" $lib_flags --remove-port scan_out \
+# The level's defines (EQ_DEFINES) give the top's name and size.
+define_flags=""
+for define in ${EQ_DEFINES:-}; do
+    define_flags="$define_flags -D $define"
+done
+gatesyn ref --top "$block" -G LANES="$lanes" $define_flags $lib_flags --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # Candidate

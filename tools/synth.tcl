@@ -1,9 +1,13 @@
 # ============================================================================
-# synth.tcl : gatesyn synthesis of mdet at the slow corner
+# synth.tcl : gatesyn synthesis of a level at the slow corner
 # ============================================================================
 
+# The level comes from the environment: the top's name, its defines and its
+# functional constraints.
 lassign $argv out_dir lanes
 set rtl_files [lrange $argv 2 end]
+set top       $env(SYNTH_TOP)
+set func_sdc  $env(SYNTH_SDC)
 set lib_dir   $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Libraries
@@ -44,8 +48,11 @@ set_keep_hierarchy -in_place mdet_rst_sync
 
 # Design
 # The SRAM is not read as text: its Liberty cell makes it a black box.
-read_rtl -top mdet -parameter LANES=$lanes $rtl_files
-read_sdc -read_dir /opt/signoff constraints/mdet_func.sdc
+foreach define $env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
+read_rtl -top $top -parameter LANES=$lanes $rtl_files
+read_sdc -read_dir /opt/signoff $func_sdc
 
 synthesize -effort medium -stages $out_dir/stages
 
@@ -53,4 +60,4 @@ synthesize -effort medium -stages $out_dir/stages
 report_results
 report_cell_usage -flat
 write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/mdet.v
+write_netlist $out_dir/$top.v

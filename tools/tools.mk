@@ -9,8 +9,9 @@ VIEWER       := openroad -no_splash -exit
 STREAMER     := klayout -zz
 
 # Synthesis
-# $(call synthesize,FOLDER,LANES,FILES)
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
+# $(call synthesize,FOLDER,LANES,FILES,DEFINES)
+synthesize = env SYNTH_TOP=$(BLOCK) SYNTH_SDC=$(firstword $(SDC)) SYNTH_DEFINES="$(4)" \
+             $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # Layout stage
 # $(call layout,FOLDER,SCRIPT,LOG,VARIABLES)
@@ -24,7 +25,7 @@ check_floorplan = env BLOCK=$(BLOCK) CHECK_DEF=$(1) CHECK_SETTINGS=$(2) \
 
 # Equivalence
 # $(call equivalence,FOLDER,STAGE,SYNTH_FOLDER)
-equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(BLOCK) $(THREADS) $(LANES) $(RTL)
+equivalence = env EQ_DEFINES="$(DEFINES)" tools/eqcheck_run.sh $(1) $(2) $(3) $(BLOCK) $(THREADS) $(LANES) $(RTL)
 
 .PHONY: eqcheck
 eqcheck: equivalence
