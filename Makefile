@@ -1,15 +1,17 @@
 # ============================================================================
-# Makefile : synthesis, layout, checks and hand-off of mdet
+# Makefile : synthesis, layout, checks and hand-off of mdet and mdet3
 # ============================================================================
+# BLOCK names the level: mdet (release 1.0, the default) or mdet3, the
+# three-lane derivative. flow/BLOCK/level.mk gives its lanes, scan chains,
+# defines, design file and constraints.
 
-BLOCK     := mdet
-LANES     ?= 2
+BLOCK     ?= mdet
+include flow/$(BLOCK)/level.mk
 BUILD     := build/$(BLOCK)
 SCRATCH   := build/flow
 RTL       := $(sort $(wildcard rtl/*.v))
-SDC       := constraints/mdet_func.sdc constraints/mdet_shift.sdc constraints/mdet_shared.sdc
 SETTINGS  := flow/$(BLOCK)/settings.tcl
-FLOW_LIB  := flow/setup.tcl flow/queries.tcl $(SETTINGS)
+FLOW_LIB  := flow/setup.tcl flow/queries.tcl $(SETTINGS_BASE) $(SETTINGS)
 STAMP     := scripts/input_hash.sh
 
 include tools/tools.mk
@@ -28,12 +30,12 @@ all: place
 # ----------------------------------------------------------------------------
 
 $(BUILD)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) tools/synth.tcl $(SDC) LANES=$(LANES)
+	@$(STAMP) $@ $(RTL) tools/synth.tcl $(SDC) LANES=$(LANES) $(DEFINES)
 
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.stamp
 	@rm -rf $(BUILD)/synth
 	@mkdir -p $(BUILD)/synth
-	$(call synthesize,$(BUILD)/synth,$(LANES),$(RTL))
+	$(call synthesize,$(BUILD)/synth,$(LANES),$(RTL),$(DEFINES))
 	@tclsh scripts/vt_share.tcl $@ > $(BUILD)/synth/vt_share.rpt \
 	    || { cat $(BUILD)/synth/vt_share.rpt; rm -f $@; exit 1; }
 
@@ -203,7 +205,7 @@ equivalence-final: $(BUILD)/$(FINAL).odb
 	$(call equivalence,$(BUILD)/equivalence_final,$(FINAL),$(BUILD)/synth)
 
 signoff-early: $(BUILD)/4_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_place.def --out build/signoff-early
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_place.def --out build/signoff/early-$(BLOCK)
 
 ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 
@@ -258,7 +260,7 @@ FORCE:
 # Own sign-off checks
 # ============================================================================
 
-CHECKS      := build/checks
+CHECKS      := build/checks/$(BLOCK)
 FINAL_DEF   := $(BUILD)/final/$(BLOCK).def
 SWAP_DEF    := $(BUILD)/2_scan.def
 PLACED_DEF  := $(BUILD)/4_place.def

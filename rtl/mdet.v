@@ -1,8 +1,26 @@
 // ============================================================================
 // mdet.v : K-best 4x4 MIMO detector top
 // ============================================================================
-module mdet #(
-  parameter LANES = 2
+// Configuration
+// The top is built as mdet, with two lanes and four scan chains, and as the
+// three-lane derivative mdet3, with six scan chains. A level's design file
+// gives the top's name, lane count and chain count as defines; without them
+// the top is mdet as released.
+`ifndef MDET_TOP
+`define MDET_TOP mdet
+`endif
+`ifndef MDET_LANES
+`define MDET_LANES 2
+`endif
+`ifndef MDET_CHAINS
+`define MDET_CHAINS 4
+`endif
+
+module `MDET_TOP #(
+  parameter LANES  = `MDET_LANES,
+  // Scan chains, stitched after synthesis: the last one takes the hclk
+  // flops, the others the clk flops.
+  parameter CHAINS = `MDET_CHAINS
 ) (
   input          clk,
   input          rst_n,
@@ -32,8 +50,8 @@ module mdet #(
 
   input          scan_en,
   input          test_mode,
-  input  [3:0]   scan_in,
-  output [3:0]   scan_out
+  input  [CHAINS-1:0] scan_in,
+  output [CHAINS-1:0] scan_out
 );
 
   // Entry numbers of the output buffer travel with each vector
@@ -272,6 +290,6 @@ module mdet #(
   // ==========================================================================
 
   // The chains are stitched after synthesis
-  assign scan_out = 4'd0;
+  assign scan_out = {CHAINS{1'b0}};
 
 endmodule

@@ -1,6 +1,17 @@
 // ============================================================================
-// mdet_tb.sv : self-checking top-level testbench of mdet
+// mdet_tb.sv : self-checking top-level testbench of mdet and mdet3
 // ============================================================================
+// One bench for both levels: the level's design file gives MDET_TOP and
+// MDET_CHAINS (mdet3 and 6 for the three-lane derivative); without them the
+// bench takes mdet with four scan chains. The lane count is read from the
+// PARAMS register.
+
+`ifndef MDET_TOP
+`define MDET_TOP mdet
+`endif
+`ifndef MDET_CHAINS
+`define MDET_CHAINS 4
+`endif
 
 module mdet_tb;
 
@@ -177,8 +188,8 @@ module mdet_tb;
 
   logic         scan_en;
   logic         test_mode;
-  logic [3:0]   scan_in;
-  wire  [3:0]   scan_out;
+  logic [`MDET_CHAINS-1:0] scan_in;
+  wire  [`MDET_CHAINS-1:0] scan_out;
 
   // another slave's data phase can hold the bus
   logic         foreign_active;
@@ -186,7 +197,7 @@ module mdet_tb;
 
   assign ahb_hready = foreign_active ? foreign_ready : ahb_hreadyout;
 
-  mdet dut (
+  `MDET_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_data       (in_data),
@@ -2249,7 +2260,7 @@ module mdet_tb;
     foreign_ready  = 1;
     scan_en        = 0;
     test_mode      = 0;
-    scan_in        = 4'h0;
+    scan_in        = '0;
     drive_idle();
 
     // bench state
