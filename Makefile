@@ -19,7 +19,8 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
-        check-final equivalence-final signoff-early cts route gds handoff pictures signoff release clean FORCE
+        check-final equivalence-final signoff-early cts route gds handoff pictures signoff release \
+        check-release-views check-release-views-fault clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -243,6 +244,30 @@ release:
 	cat $(HANDOFF)/SHA256SUMS; \
 	if test -n "$$failed"; then echo "RELEASE FAIL:$$failed"; exit 1; fi; \
 	echo "RELEASE PASS $(HANDOFF)"
+
+# ----------------------------------------------------------------------------
+# Release 1.0's views
+# ----------------------------------------------------------------------------
+
+# mdet's views are rebuilt as far as their inputs have changed, and each must
+# equal its checksum in the release record; the SPEF is compared without its
+# date line, which follows the commit.
+RELEASE_RECORD := runs/release.rst
+RELEASE_VIEWS  := build/mdet/handoff
+
+check-release-views:
+	$(MAKE) --no-print-directory BLOCK=mdet handoff
+	@python3 scripts/check_release_views.py $(RELEASE_RECORD) $(RELEASE_VIEWS)
+
+# One changed line in a copy of the abstract must be refused.
+check-release-views-fault:
+	@rm -rf build/fault/release_views && mkdir -p build/fault/release_views
+	@cp $(RELEASE_VIEWS)/* build/fault/release_views/
+	@sed -i '0,/^ *SIZE /s/^\( *SIZE \)/\1 /' build/fault/release_views/mdet.lef
+	@! cmp -s $(RELEASE_VIEWS)/mdet.lef build/fault/release_views/mdet.lef
+	@! python3 scripts/check_release_views.py $(RELEASE_RECORD) build/fault/release_views > build/fault/release_views.log 2>&1
+	@grep -q '^FAIL mdet.lef' build/fault/release_views.log
+	@echo "PASS release view check refuses a changed abstract"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -82,3 +82,20 @@ View                sha256
 The GDS equals the one of a build of the views in another checkout, and
 every view but the SPEF equals those of ``release-1``; the SPEF differs
 only in its ``*DATE`` line, which now carries the date of the commit.
+
+The SPEF carries the date of the commit that it is built from, so a later
+commit rebuilds it with another ``*DATE`` line. The table below gives its
+checksum with that line taken out. Put back with the date of commit
+93084fe (14:03:14 Friday December 25, 2026), a rebuilt SPEF gives the
+checksum of the table above.
+
+=================== ================================================================
+View, no date       sha256
+=================== ================================================================
+``mdet_rcmax.spef`` 6c553949b81be11dfd27533628e1b420c60d9043e962f21b307b1a34990f1403
+``mdet_rcmin.spef`` 6c553949b81be11dfd27533628e1b420c60d9043e962f21b307b1a34990f1403
+=================== ================================================================
+
+``make check-release-views`` rebuilds the views of ``mdet`` as far as its
+stages' inputs have changed and compares each with these tables
+(``scripts/check_release_views.py``).
