@@ -31,18 +31,18 @@ lef_files = [f"{platform}/lef/{name}" for name in lef_names.split()]
 # Units
 # ----------------------------------------------------------------------------
 
-# Colours of lane units come in pairs, lane 0 first.
+# Colours of lane units, lane 0 first.
 UNITS = {
     "unpack": ("INPUT UNPACKER (U_UNPACK)", [0x1F77B4]),
     "rfile":  ("REGISTER FILE (U_RFILE)", [0x17BECF]),
     "llr":    ("LLR GENERATOR (U_LLR)", [0x9467BD]),
     "ahb":    ("AHB REGISTERS (U_AHB)", [0xE377C2]),
     "other":  ("RESET, CLOCK AND FANOUT TREES", [0x7F7F7F]),
-    "sorter": ("SURVIVOR SORTER (U_SORTER)", [0xD62728, 0xFF9896]),
-    "enum":   ("CHILD ENUMERATOR (U_ENUM)", [0xFF7F0E, 0xFFBB78]),
-    "resid":  ("RESIDUAL UPDATE (U_RESID)", [0x2CA02C, 0x98DF8A]),
-    "slot":   ("VECTOR SLOTS, LANE CONTROL", [0x8C6D00, 0xDBDB8D]),
-    "sram":   ("RECORD SRAM (U_SRAM)", [0x8C564B, 0xC49C94]),
+    "sorter": ("SURVIVOR SORTER (U_SORTER)", [0xD62728, 0xFF9896, 0xAD494A]),
+    "enum":   ("CHILD ENUMERATOR (U_ENUM)", [0xFF7F0E, 0xFFBB78, 0xE6550D]),
+    "resid":  ("RESIDUAL UPDATE (U_RESID)", [0x2CA02C, 0x98DF8A, 0x637939]),
+    "slot":   ("VECTOR SLOTS, LANE CONTROL", [0x8C6D00, 0xDBDB8D, 0xBD9E39]),
+    "sram":   ("RECORD SRAM (U_SRAM)", [0x8C564B, 0xC49C94, 0x7B4173]),
 }
 
 SHORT = {
