@@ -17,8 +17,8 @@ set func_sdc          constraints/mdet3_func.sdc
 
 # Outline
 # Derived at mdet's start utilization and aspect from mdet3's own netlist
-# after the scan swap; empty until it is frozen.
-set frozen_core       {}
+# after the scan swap (53.0%), and now frozen.
+set frozen_core       {202.770 304.290}
 
 # SRAMs
 # The floorplan script spreads the lanes' SRAM pairs over the core height:
