@@ -115,6 +115,50 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 close $loop_file
 
 # ============================================================================
+# Long spans
+# ============================================================================
+
+# Worst setup at SS on the paths that cross the die: dispatch and the turn
+# timer to the farthest lane, lane 0's candidates to the LLR generator, the
+# R file's reads to each lane, and each lane's diagonal to its squarer.
+proc registers_matching {pattern {lane ""}} {
+    global lane_pattern
+    set found {}
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        if {![string match $pattern $name]} {
+            continue
+        }
+        if {$lane eq "" || ([regexp $lane_pattern $name -> number] && $number == $lane)} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+set last_lane  [lindex [lsort -integer [dict keys $lanes]] end]
+set span_paths $report_dir/${stage}_spans.rpt
+set spans [list \
+    "unpacker to lane $last_lane" [registers_matching u_unpack.*] [registers_matching g_lane* $last_lane] \
+    "lane 0 to LLR generator"     [registers_matching g_lane* 0]  [registers_matching u_llr.*]]
+foreach lane [lsort -integer [dict keys $lanes]] {
+    lappend spans "R file to lane $lane" [registers_matching u_rfile.*] [registers_matching g_lane* $lane]
+    lappend spans "lane $lane diagonal to squarer" [registers_matching *r_diag* $lane] [registers_matching *diag_square* $lane]
+}
+close [open $span_paths w]
+foreach {name from to} $spans {
+    if {![llength $from] || ![llength $to]} {
+        error "span $name has no registers at one end"
+    }
+    set paths [find_timing_paths -path_delay max {*}[corner_flag slow] -from $from -to $to]
+    puts $summary [format "%-28s %-32s setup slow %7.1f ps" "span" $name [worst_slack $paths]]
+    set span_file [open $span_paths a]
+    puts $span_file "Span: $name"
+    close $span_file
+    report_checks -path_delay max {*}[corner_flag slow] -from $from -to $to -fields {cap slew fanout} -digits 1 >> $span_paths
+}
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
