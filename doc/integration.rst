@@ -228,8 +228,53 @@ nearest the specification's estimate of 50,000 cells.
 The SRAM has typical Liberty views only. Every path that touches an SRAM
 is timed with those views derated by 10% both ways at every corner, and the
 SRAM's power is taken at 3 mW, so those slacks, the power and the drop are
-estimates. The kit has no sign-off DRC deck: the flow's deck was run on at
-least 90% of the die's windows (record ``drc_coverage.rst``), and LVS traces
+estimates. The kit has no sign-off DRC deck: sign-off's drc draws 94
+windows a run, and eleven draws checked 332 of the die's 468 windows
+(70.9%, record ``drc_coverage.rst``), each without a judged marker, and LVS traces
 the wiring to each cell pin without extracting devices. No shift-mode
 timing model, no TT model and no model of pin capacitance limits is
 delivered. Power leaves out glitches.
+
+10 Three-lane derivative mdet3
+==============================
+
+``mdet3`` is the same detector with three lanes and six 64x256 SRAMs,
+released separately from ``mdet`` and named ``mdet3`` in every view. Its
+ports, formats, registers, clocks and budgets are those of ``mdet``, except
+for the scan ports. Its first full pass is routed; its hand-off views are
+not yet built, and the figures below are those of its layout (runs
+``mdet3-route`` and ``signoff-mdet3-1``).
+
+10.1 Outline and pins
+---------------------
+
+The die is 207.090 x 308.610 um (63,910.0 um2) with its long edge on the
+west, and the core is 202.770 x 304.290 um. The pins follow the table of
+section 2 in the same order, on the same layers and at the same ends of the
+west and north edges; the west edge is longer, so the stream pins lie
+further apart. The scan ports are six bits wide:
+
+================ ======= ====== =================================================== ======= =======
+Edge             Layers  Order  Ports                                               Dir     Clock
+================ ======= ====== =================================================== ======= =======
+north            M5, M7  5      ``scan_en``, ``test_mode``, ``scan_in[0:5]``        in      clk, hclk
+north            M5, M7  6      ``scan_out[0:5]``                                   out     clk, hclk
+================ ======= ====== =================================================== ======= =======
+
+10.2 Test
+---------
+
+Six scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with each stage
+inverting the data as in ``mdet``. The table below gives the chains as the
+router stitched them after the clock tree (run ``mdet3-route``).
+
+====== ====== ========
+Chain  Clock  Flops
+====== ====== ========
+0      clk    7,392
+1      clk    7,392
+2      clk    7,392
+3      clk    7,392
+4      clk    7,392
+5      hclk   166
+====== ====== ========

@@ -298,3 +298,87 @@ tree, leaf by leaf, which cut hold repair from over 21,000 buffers to about
 1,950. Every port gets a buffer. Global routing keeps 90% of the M6 tracks,
 the only east-west layer over a mirrored SRAM (DR-14), and the route then
 has no overflow and no router violation (run ``route-final``).
+
+10 Three-lane derivative
+========================
+
+10.1 Design
+-----------
+
+``mdet3`` is the same RTL at ``LANES`` = 3 with six scan chains, built as a
+macro of its own name. The top takes its name, lane count and chain count
+from the defines ``MDET_TOP``, ``MDET_LANES`` and ``MDET_CHAINS``, which only
+``mdet3``'s design file, make settings (``flow/mdet3/level.mk``) and
+synthesis set; without them the top is ``mdet`` as released, and its netlist
+is unchanged byte for byte. At 32 cycles a vector one instance accepts
+30.72 M vectors/s, and three instances carry the 91.7 M resource elements a
+second of a 100 MHz carrier at 30 kHz spacing.
+
+Synthesis at SS gives 133,814 cells, 37,130 of them registers, and
+29,754.6 um2 (run ``mdet3-synth``). This is the derivative's planned size,
+within the specification's size check of 150,000 cells.
+
+10.2 Outline
+------------
+
+The outline is derived by the floorplan script of ``mdet`` at the same 53%
+starting utilization and 1.5:1 aspect from ``mdet3``'s netlist, and is frozen
+at this size (run ``mdet3-route``):
+
+=============================== ==================
+Quantity                        Value
+=============================== ==================
+Standard cells after the swap   23,356.6 um2
+SRAMs (6 x 33.25 x 46.8 um)     9,336.6 um2
+Core at 53%                     61,685.3 um2
+Core, width x height            202.770 x 304.290 um (61,700.9 um2)
+Die, with a 2.16 um margin      207.090 x 308.610 um (63,910.0 um2)
+Start utilization               52.99%
+=============================== ==================
+
+The pins keep ``mdet``'s order and layers: the 292 stream pins on the west
+edge from its south end, AHB-Lite, clocks, resets and scan on the north
+edge. The three lanes are bands of 101.4 um, lane 0 in the south. Lane 0's
+SRAM pair lies against the south edge, lane 2's against the north edge and
+lane 1's at mid height, the rows 81.9 um apart; in each pair the west SRAM
+(x = 108.378 um) is mirrored and the east one (x = 171.666 um) sits at the
+east edge, with the 30 um record path channel between them. The shared units
+keep their west column regions.
+
+10.3 Test
+---------
+
+Chains 0 to 4 take the 36,960 scan flops of ``clk``, 7,392 each, and chain 5
+the 166 of ``hclk``, so no chain is longer than release 1.0's longest
+(8,485). The functional and shift constraints of ``mdet3`` time each scan
+port against its own chain's clock.
+
+10.4 Long spans
+---------------
+
+The spans of the larger die were closed by the floorplan and placement
+alone, so no register stage was added. The table below gives the worst
+setup slack at SS of each span as the stage reports give it, for ``mdet3``
+placed and routed (runs ``mdet3-place`` and ``mdet3-route``) and for
+release 1.0's routed layout (run ``mdet-spans``, the same reports on the
+layout of ``signoff-7``).
+
+============================== ============ ============ ============
+Span                           mdet3 placed mdet3 routed mdet routed
+============================== ============ ============ ============
+Unpacker to the farthest lane  +153.0 ps    +152.1 ps    +176.4 ps
+Lane 0 to LLR generator        +430.9 ps    +538.4 ps    +672.6 ps
+R file to lane 0               +428.5 ps    +485.2 ps    +492.1 ps
+R file to lane 1               +538.3 ps    +515.6 ps    +528.8 ps
+R file to lane 2               +398.5 ps    +402.0 ps    n/a
+Lane 0 diagonal to squarer     +84.8 ps     +52.2 ps     +52.7 ps
+Lane 1 diagonal to squarer     +89.2 ps     +73.9 ps     +54.8 ps
+Lane 2 diagonal to squarer     +74.8 ps     +88.7 ps     n/a
+============================== ============ ============ ============
+
+Placed at SS with scan flops, clock gates, OCV and uncertainty and ideal
+clocks, the worst setup slack is +43.8 ps (run ``mdet3-place``), on the
+counter of modulation errors in the register block, whose event comes from
+the unpacker 300 um to the south. Routed, it is +41.9 ps by the router's
+timer, hold +24.5 ps at SS and +8.4 ps at FF, with no overflow and no
+router violation (run ``mdet3-route``).
