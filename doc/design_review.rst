@@ -141,3 +141,31 @@ RV-07  Two lanes give one carrier 61.4 M            minor    Stated beside the t
        vectors/s from three instances, against               integration notes and the README             throughput
        92.2 M at three lanes
 ====== ============================================ ======== ============================================ ==========================================
+
+5 Review of the three-lane derivative
+=====================================
+
+The plan's section on the three-lane derivative ``mdet3`` was reviewed
+against release 1.0's measured figures. The table gives each finding with
+its fix and the test or run that covers it.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+DR-27  At three lanes the dispatch and turn timer   serious  Spans closed by the floorplan and placement  span lines of the stage reports (runs
+       run about 300 um to lane 2 and lane 0's               alone: every span has 52 ps or more of       ``mdet3-place``, ``mdet3-route``), slack
+       candidates about 270 um to the LLR                    setup slack routed, so no register stage     of ``signoff-mdet3-2``, and
+       generator; a register stage added to the             was added and the shared RTL keeps           ``make check-release-views``
+       shared lane RTL would change release 1.0's            release 1.0's netlist byte for byte
+       netlist and views
+DR-28  The top hard-codes four scan ports, so       minor    A chain-count parameter on the top (4 for    own scan shift check at ``mdet3`` (six
+       ``clk`` gets three chains of about 12,400             ``mdet``, 6 for ``mdet3``); ``mdet3``'s      chains), sign-off's constrained and sdc
+       flops, or chains 4 and 5 are left                     constraints put chains 0 to 4 on ``clk``     checks in both modes
+       unconstrained                                         and chain 5 on ``hclk``
+DR-29  The estimate of 32n + 166 cycles a batch     minor    The specification states the interval of    bench run ``sizes`` at ``mdet3`` (run
+       slot is held gives 99 cycles for one                  each batch size at three lanes as the        ``bench-mdet3``), which holds each size
+       vector, where ``mdet`` measured 108                   ``sizes`` run measured it: 108, 34, 32 and   to the stated figure
+                                                             32 cycles for 1, 4, 6 and 12 vectors
+DR-30  The plan cited ``mdet``'s size limit for a   minor    ``mdet3``'s own limits take up to 150,000    sign-off's size check at ``mdet3``
+       level without limits of its own                       cells against 133,814 at synthesis
+====== ============================================ ======== ============================================ ==========================================
