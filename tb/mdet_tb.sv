@@ -1202,8 +1202,9 @@ module mdet_tb;
           $display("PARAMS %h: %0d lanes, %0d output-buffer entries", data, lanes, buffer_entries);
           if (lanes < 2 || lanes > 4)
             report_error($sformatf("PARAMS.LANES is %0d, outside 2 to 4", lanes));
-          if (buffer_entries == 0)
-            report_error("PARAMS gives no output-buffer entries");
+          if (buffer_entries != 2 * lanes + 2)
+            report_error($sformatf("PARAMS gives %0d output-buffer entries for %0d lanes, not 2 * LANES + 2",
+                                   buffer_entries, lanes));
           if (data[3] != 0 || data[31:8] != 0)
             report_error($sformatf("PARAMS reads %h, unused bits must be 0", data));
         end else if (data != params_value) begin
@@ -1639,6 +1640,19 @@ module mdet_tb;
     return 96.0 / real'(lanes) + 0.001;
   endfunction
 
+  // cycles a vector for batches of 1, 4, 6 and 12 back to back, interface specification section 8
+  function automatic real stated_interval(int size_index);
+    real two_lanes [0:3];
+    real three_lanes [0:3];
+    two_lanes   = '{108.0, 48.0, 48.0, 48.0};
+    three_lanes = '{108.0, 34.0, 32.0, 32.0};
+    case (lanes)
+      2:       return two_lanes[size_index];
+      3:       return three_lanes[size_index];
+      default: return -1.0;
+    endcase
+  endfunction
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1689,6 +1703,7 @@ module mdet_tb;
     int  found;
     int  chosen;
     real interval;
+    real stated;
     load_case("sizes", 0);
     sizes   = '{1, 4, 6, 12};
     repeats = '{10, 8, 6, 4};
@@ -1743,6 +1758,9 @@ module mdet_tb;
     check_counters_quiet();
     if (header_phase_seen != 'hFFF)
       report_error($sformatf("headers offered at turn phases %03h, not all twelve", header_phase_seen));
+    // Gaps between batches repeat in pairs at two lanes and, for batches
+    // of 4, in threes at three lanes. The windows of 8, 6, 4 and 2 gaps span
+    // whole patterns, so the mean is the steady one.
     for (int s = 0; s < 4; s++) begin
       interval = cycles_per_vector(segment_last_accept[s + 1][1], segment_last_accept[s + 1][repeats[s] - 1],
                                    sizes[s] * (repeats[s] - 2));
@@ -1750,11 +1768,16 @@ module mdet_tb;
       for (int k = 1; k < repeats[s]; k++)
         $display("batch of %0d: last vector accepted %0d cycles after the previous batch's", sizes[s],
                  segment_last_accept[s + 1][k] - segment_last_accept[s + 1][k - 1]);
-      if (sizes[s] >= 6 && !params_known)
-        report_error("PARAMS was not read, so the interval limit is unknown");
-      else if (sizes[s] >= 6 && interval > interval_limit())
-        report_error($sformatf("batches of %0d back to back take %0.2f cycles a vector, above 96 / %0d",
-                               sizes[s], interval, lanes));
+      if (!params_known) begin
+        report_error("PARAMS was not read, so the stated interval is unknown");
+        continue;
+      end
+      stated = stated_interval(s);
+      if (stated < 0.0)
+        report_error($sformatf("no interval is stated for batches of %0d at %0d lanes", sizes[s], lanes));
+      else if (interval < stated - 0.005 || interval > stated + 0.005)
+        report_error($sformatf("batches of %0d back to back take %0.2f cycles a vector, %0.0f stated at %0d lanes",
+                               sizes[s], interval, stated, lanes));
     end
   endtask
 
