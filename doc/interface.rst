@@ -16,6 +16,19 @@ unit sends, for each batch of 1 to 12 subcarriers that share a channel, a
 header, the real-valued upper-triangular R and then the rotated receive
 vectors. Results leave in the order in which the vectors were accepted.
 
+The block is built at two levels, which differ only in their number of
+detector lanes, SRAMs and scan chains. ``mdet`` is release 1.0 and ``mdet3``
+its three-lane derivative. The table below gives both. ``LANES`` and
+``CHAINS`` in this document stand for the level's counts, and the
+``PARAMS`` register shows ``LANES``.
+
+========= ======= ======== =======
+Level     LANES   CHAINS   SRAMs
+========= ======= ======== =======
+``mdet``  2       4        4
+``mdet3`` 3       6        6
+========= ======= ======== =======
+
 Everything in this document is visible at the ports and is checked by the
 testbench against the reference model (``model/mdet_model.py``), which is
 bit-exact with the RTL.
@@ -26,36 +39,36 @@ bit-exact with the RTL.
 All data ports are synchronous to ``clk``, the AHB-Lite ports to ``hclk``.
 The two clocks are asynchronous. The table below lists every port.
 
-=================== ====== ===== ==========================================
-Port                Dir    Width Function
-=================== ====== ===== ==========================================
-``clk``             in     1     Core clock, 983.04 MHz
-``rst_n``           in     1     Core reset, active low
-``in_data``         in     128   Input beat
-``in_valid``        in     1     Input beat valid
-``in_ready``        out    1     Input beat accepted when high with valid
-``out_data``        out    160   24 LLRs and the element tag
-``out_valid``       out    1     Output beat valid
-``out_ready``       in     1     Output beat taken when high with valid
-``hclk``            in     1     Fabric clock, 400 MHz
-``hresetn``         in     1     Fabric reset, active low
-``ahb_hsel``        in     1     AHB-Lite slave select
-``ahb_haddr``       in     12    Byte address
-``ahb_htrans``      in     2     Transfer type
-``ahb_hwrite``      in     1     Write when high
-``ahb_hsize``       in     3     Transfer size, only word (2) is legal
-``ahb_hburst``      in     3     Burst type, not used
-``ahb_hprot``       in     4     Protection, not used
-``ahb_hwdata``      in     32    Write data
-``ahb_hready``      in     1     Bus ready
-``ahb_hreadyout``   out    1     Slave ready
-``ahb_hresp``       out    1     Slave response, 1 = ERROR
-``ahb_hrdata``      out    32    Read data
-``scan_en``         in     1     Scan shift enable
-``test_mode``       in     1     Test mode, bypasses the reset synchronizers
-``scan_in``         in     4     Scan chain inputs
-``scan_out``        out    4     Scan chain outputs
-=================== ====== ===== ==========================================
+=================== ====== ====== ==========================================
+Port                Dir    Width  Function
+=================== ====== ====== ==========================================
+``clk``             in     1      Core clock, 983.04 MHz
+``rst_n``           in     1      Core reset, active low
+``in_data``         in     128    Input beat
+``in_valid``        in     1      Input beat valid
+``in_ready``        out    1      Input beat accepted when high with valid
+``out_data``        out    160    24 LLRs and the element tag
+``out_valid``       out    1      Output beat valid
+``out_ready``       in     1      Output beat taken when high with valid
+``hclk``            in     1      Fabric clock, 400 MHz
+``hresetn``         in     1      Fabric reset, active low
+``ahb_hsel``        in     1      AHB-Lite slave select
+``ahb_haddr``       in     12     Byte address
+``ahb_htrans``      in     2      Transfer type
+``ahb_hwrite``      in     1      Write when high
+``ahb_hsize``       in     3      Transfer size, only word (2) is legal
+``ahb_hburst``      in     3      Burst type, not used
+``ahb_hprot``       in     4      Protection, not used
+``ahb_hwdata``      in     32     Write data
+``ahb_hready``      in     1      Bus ready
+``ahb_hreadyout``   out    1      Slave ready
+``ahb_hresp``       out    1      Slave response, 1 = ERROR
+``ahb_hrdata``      out    32     Read data
+``scan_en``         in     1      Scan shift enable
+``test_mode``       in     1      Test mode, bypasses the reset synchronizers
+``scan_in``         in     CHAINS Scan chain inputs
+``scan_out``        out    CHAINS Scan chain outputs
+=================== ====== ====== ==========================================
 
 Every input is registered in its first stage, and every output is driven
 from a register, except ``in_ready`` and ``out_valid``, which are the AND of
@@ -384,6 +397,7 @@ low in those cycles and ``in_ready`` is high in the first cycle after
 ``hresetn`` is low, with no wait states after it. The minimum lengths of
 sections 10.1 and 10.2 do not apply in test mode, where a reset of one
 cycle clears its domain. ``scan_en`` high shifts every
-chain. Chains 0 to 2 are clocked by ``clk`` and chain 3 by ``hclk``. The
+chain. The last chain (``CHAINS - 1``) is clocked by ``hclk`` and the
+others by ``clk``. The
 scan flops have only an inverted output, so each chain inverts its data at
 every stage.
