@@ -281,21 +281,28 @@ whichever lane finishes first. Each accepted vector reserves its
 output-buffer entry at acceptance, so the buffer never overflows while
 ``out_ready`` is low. The buffer has ``2 * LANES + 2`` entries.
 
-With ``out_ready`` held high and full batches offered back to back, one
-vector is accepted every ``96 / LANES`` cycles. Short batches are limited by
-the two batch slots, since a slot is held from its header to the end of its
-last vector's level-0 turn. The table below gives the mean interval between
-vectors for batches of one size offered back to back, as measured by the
-testbench run ``sizes`` at ``LANES`` = 2.
+With ``out_ready`` held high and batches of 12 vectors offered back to
+back, one vector is accepted every ``96 / LANES`` cycles. At 983.04 MHz
+that is 20.48 M vectors/s for ``mdet`` and 30.72 M vectors/s for ``mdet3``.
+Short batches are limited by the two batch slots, since a slot is held from
+its header to the end of its last vector's level-0 turn. A batch too short
+to cover that time with its own vectors is accepted at a longer interval
+than ``96 / LANES``.
 
-========== =========================
-Batch size Cycles a vector
-========== =========================
-1          108
-4          48
-6          48
-12         48
-========== =========================
+The table below gives the mean interval in cycles between accepted vectors
+for batches of one size offered back to back. The testbench run ``sizes``
+measured them, at ``mdet`` in sign-off run ``signoff-7`` and at ``mdet3`` in
+run ``bench-mdet3``. The run requires each figure of its level to within
+0.005 cycle, including those above ``96 / LANES``.
+
+========== ========== ==========
+Batch size ``mdet``   ``mdet3``
+========== ========== ==========
+1          108        108
+4          48         34
+6          48         32
+12         48         32
+========== ========== ==========
 
 9 Registers
 ===========
@@ -396,8 +403,7 @@ low in those cycles and ``in_ready`` is high in the first cycle after
 ``rst_n`` rises, and the register block is in reset exactly while
 ``hresetn`` is low, with no wait states after it. The minimum lengths of
 sections 10.1 and 10.2 do not apply in test mode, where a reset of one
-cycle clears its domain. ``scan_en`` high shifts every
-chain. The last chain (``CHAINS - 1``) is clocked by ``hclk`` and the
-others by ``clk``. The
-scan flops have only an inverted output, so each chain inverts its data at
-every stage.
+cycle clears its domain. ``scan_en`` high shifts every chain. The last
+chain (``CHAINS - 1``) is clocked by ``hclk`` and the others by ``clk``.
+The scan flops have only an inverted output, so each chain inverts its data
+at every stage.
