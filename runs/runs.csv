@@ -31,3 +31,5 @@ equivalence-x-free-fixed,2026-12-25,2,routing,101475,25620,17302,,,,,,../tools/l
 drc-seeds-9-10,2026-12-25,2,drc seeds 9 and 10,101475,25620,17302,,,,,0,drc_coverage.rst
 release-1,2026-12-25,2,release (clean checkout 81c2666),101475,25620,17302,56.7,0.0,6.6,0,0,release.rst
 release-2,2026-12-25,2,release 1.0 (clean checkout 93084fe),101475,25620,17302,56.7,0.0,6.6,0,0,release.rst
+bench-mdet,2026-12-25,2,bench mutants coverage (mutants fail),,,,,,,,,bench_mdet3.rst
+bench-mdet3,2026-12-25,3,bench mutants coverage (mutants fail),,,,,,,,,bench_mdet3.rst
