@@ -16,6 +16,19 @@ unit sends, for each batch of 1 to 12 subcarriers that share a channel, a
 header, the real-valued upper-triangular R and then the rotated receive
 vectors. Results leave in the order in which the vectors were accepted.
 
+The block is built at two levels, which differ only in their number of
+detector lanes, SRAMs and scan chains. ``mdet`` is release 1.0 and ``mdet3``
+its three-lane derivative. The table below gives both. ``LANES`` and
+``CHAINS`` in this document stand for the level's counts, and the
+``PARAMS`` register shows ``LANES``.
+
+========= ======= ======== =======
+Level     LANES   CHAINS   SRAMs
+========= ======= ======== =======
+``mdet``  2       4        4
+``mdet3`` 3       6        6
+========= ======= ======== =======
+
 Everything in this document is visible at the ports and is checked by the
 testbench against the reference model (``model/mdet_model.py``), which is
 bit-exact with the RTL.
@@ -26,36 +39,36 @@ bit-exact with the RTL.
 All data ports are synchronous to ``clk``, the AHB-Lite ports to ``hclk``.
 The two clocks are asynchronous. The table below lists every port.
 
-=================== ====== ===== ==========================================
-Port                Dir    Width Function
-=================== ====== ===== ==========================================
-``clk``             in     1     Core clock, 983.04 MHz
-``rst_n``           in     1     Core reset, active low
-``in_data``         in     128   Input beat
-``in_valid``        in     1     Input beat valid
-``in_ready``        out    1     Input beat accepted when high with valid
-``out_data``        out    160   24 LLRs and the element tag
-``out_valid``       out    1     Output beat valid
-``out_ready``       in     1     Output beat taken when high with valid
-``hclk``            in     1     Fabric clock, 400 MHz
-``hresetn``         in     1     Fabric reset, active low
-``ahb_hsel``        in     1     AHB-Lite slave select
-``ahb_haddr``       in     12    Byte address
-``ahb_htrans``      in     2     Transfer type
-``ahb_hwrite``      in     1     Write when high
-``ahb_hsize``       in     3     Transfer size, only word (2) is legal
-``ahb_hburst``      in     3     Burst type, not used
-``ahb_hprot``       in     4     Protection, not used
-``ahb_hwdata``      in     32    Write data
-``ahb_hready``      in     1     Bus ready
-``ahb_hreadyout``   out    1     Slave ready
-``ahb_hresp``       out    1     Slave response, 1 = ERROR
-``ahb_hrdata``      out    32    Read data
-``scan_en``         in     1     Scan shift enable
-``test_mode``       in     1     Test mode, bypasses the reset synchronizers
-``scan_in``         in     4     Scan chain inputs
-``scan_out``        out    4     Scan chain outputs
-=================== ====== ===== ==========================================
+=================== ====== ====== ==========================================
+Port                Dir    Width  Function
+=================== ====== ====== ==========================================
+``clk``             in     1      Core clock, 983.04 MHz
+``rst_n``           in     1      Core reset, active low
+``in_data``         in     128    Input beat
+``in_valid``        in     1      Input beat valid
+``in_ready``        out    1      Input beat accepted when high with valid
+``out_data``        out    160    24 LLRs and the element tag
+``out_valid``       out    1      Output beat valid
+``out_ready``       in     1      Output beat taken when high with valid
+``hclk``            in     1      Fabric clock, 400 MHz
+``hresetn``         in     1      Fabric reset, active low
+``ahb_hsel``        in     1      AHB-Lite slave select
+``ahb_haddr``       in     12     Byte address
+``ahb_htrans``      in     2      Transfer type
+``ahb_hwrite``      in     1      Write when high
+``ahb_hsize``       in     3      Transfer size, only word (2) is legal
+``ahb_hburst``      in     3      Burst type, not used
+``ahb_hprot``       in     4      Protection, not used
+``ahb_hwdata``      in     32     Write data
+``ahb_hready``      in     1      Bus ready
+``ahb_hreadyout``   out    1      Slave ready
+``ahb_hresp``       out    1      Slave response, 1 = ERROR
+``ahb_hrdata``      out    32     Read data
+``scan_en``         in     1      Scan shift enable
+``test_mode``       in     1      Test mode, bypasses the reset synchronizers
+``scan_in``         in     CHAINS Scan chain inputs
+``scan_out``        out    CHAINS Scan chain outputs
+=================== ====== ====== ==========================================
 
 Every input is registered in its first stage, and every output is driven
 from a register, except ``in_ready`` and ``out_valid``, which are the AND of
@@ -268,21 +281,28 @@ whichever lane finishes first. Each accepted vector reserves its
 output-buffer entry at acceptance, so the buffer never overflows while
 ``out_ready`` is low. The buffer has ``2 * LANES + 2`` entries.
 
-With ``out_ready`` held high and full batches offered back to back, one
-vector is accepted every ``96 / LANES`` cycles. Short batches are limited by
-the two batch slots, since a slot is held from its header to the end of its
-last vector's level-0 turn. The table below gives the mean interval between
-vectors for batches of one size offered back to back, as measured by the
-testbench run ``sizes`` at ``LANES`` = 2.
+With ``out_ready`` held high and batches of 12 vectors offered back to
+back, one vector is accepted every ``96 / LANES`` cycles. At 983.04 MHz
+that is 20.48 M vectors/s for ``mdet`` and 30.72 M vectors/s for ``mdet3``.
+Short batches are limited by the two batch slots, since a slot is held from
+its header to the end of its last vector's level-0 turn. A batch too short
+to cover that time with its own vectors is accepted at a longer interval
+than ``96 / LANES``.
 
-========== =========================
-Batch size Cycles a vector
-========== =========================
-1          108
-4          48
-6          48
-12         48
-========== =========================
+The table below gives the mean interval in cycles between accepted vectors
+for batches of one size offered back to back. The testbench run ``sizes``
+measured them, at ``mdet`` in sign-off run ``signoff-7`` and at ``mdet3`` in
+run ``bench-mdet3``. The run requires each figure of its level to within
+0.005 cycle, including those above ``96 / LANES``.
+
+========== ========== ==========
+Batch size ``mdet``   ``mdet3``
+========== ========== ==========
+1          108        108
+4          48         34
+6          48         32
+12         48         32
+========== ========== ==========
 
 9 Registers
 ===========
@@ -383,7 +403,7 @@ low in those cycles and ``in_ready`` is high in the first cycle after
 ``rst_n`` rises, and the register block is in reset exactly while
 ``hresetn`` is low, with no wait states after it. The minimum lengths of
 sections 10.1 and 10.2 do not apply in test mode, where a reset of one
-cycle clears its domain. ``scan_en`` high shifts every
-chain. Chains 0 to 2 are clocked by ``clk`` and chain 3 by ``hclk``. The
-scan flops have only an inverted output, so each chain inverts its data at
-every stage.
+cycle clears its domain. ``scan_en`` high shifts every chain. The last
+chain (``CHAINS - 1``) is clocked by ``hclk`` and the others by ``clk``.
+The scan flops have only an inverted output, so each chain inverts its data
+at every stage.
