@@ -65,8 +65,7 @@
       "+test=registers"
     ],
     "defines": [
-      "MDET_TOP=mdet3",
-      "MDET_CHAINS=6"
+      "MDET3"
     ]
   },
   "spec": "doc/interface.rst",
@@ -90,8 +89,6 @@
     "documents": []
   },
   "defines": [
-    "MDET_TOP=mdet3",
-    "MDET_LANES=3",
-    "MDET_CHAINS=6"
+    "MDET3"
   ]
 }

@@ -1,27 +1,20 @@
 // ============================================================================
 // mdet.v : K-best 4x4 MIMO detector top
 // ============================================================================
-// Configuration
-// The top is built as mdet, with two lanes and four scan chains, and as the
-// three-lane derivative mdet3, with six scan chains. A level's design file
-// gives the top's name, lane count and chain count as defines; without them
-// the top is mdet as released.
-`ifndef MDET_TOP
-`define MDET_TOP mdet
-`endif
-`ifndef MDET_LANES
-`define MDET_LANES 2
-`endif
-`ifndef MDET_CHAINS
-`define MDET_CHAINS 4
-`endif
-
-module `MDET_TOP #(
-  parameter LANES  = `MDET_LANES,
-  // Scan chains, stitched after synthesis: the last one takes the hclk
-  // flops, the others the clk flops.
-  parameter CHAINS = `MDET_CHAINS
+// The top is mdet as released, or with MDET3 defined the three-lane
+// derivative mdet3. The scan chains are stitched after synthesis: the last
+// one takes the hclk flops, the others the clk flops.
+`ifdef MDET3
+module mdet3 #(
+  parameter LANES  = 3,
+  parameter CHAINS = 6
 ) (
+`else
+module mdet #(
+  parameter LANES  = 2,
+  parameter CHAINS = 4
+) (
+`endif
   input          clk,
   input          rst_n,
 

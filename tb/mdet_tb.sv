@@ -1,15 +1,15 @@
 // ============================================================================
 // mdet_tb.sv : self-checking top-level testbench of mdet and mdet3
 // ============================================================================
-// One bench for both levels: the level's design file gives MDET_TOP and
-// MDET_CHAINS (mdet3 and 6 for the three-lane derivative); without them the
-// bench takes mdet with four scan chains. The lane count is read from the
-// PARAMS register.
+// One bench for both levels: with MDET3 defined it takes the three-lane
+// derivative mdet3 and its six scan chains, else mdet with four. The lane
+// count is read from the PARAMS register.
 
-`ifndef MDET_TOP
-`define MDET_TOP mdet
-`endif
-`ifndef MDET_CHAINS
+`ifdef MDET3
+`define MDET_TOP    mdet3
+`define MDET_CHAINS 6
+`else
+`define MDET_TOP    mdet
 `define MDET_CHAINS 4
 `endif
 

@@ -1,11 +1,11 @@
 # ============================================================================
 # level.mk : level mdet3, the three-lane derivative
 # ============================================================================
-# The top takes its name, lane count and chain count from these defines.
+# The define selects the top mdet3, with its lane and chain counts.
 
 LANES   := 3
 CHAINS  := 6
-DEFINES := MDET_TOP=mdet3 MDET_LANES=3 MDET_CHAINS=6
+DEFINES := MDET3=1
 DESIGN  := designs/mdet3.json
 SDC     := constraints/mdet3_func.sdc constraints/mdet3_shift.sdc constraints/mdet_shared.sdc
 
