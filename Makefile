@@ -309,16 +309,17 @@ $(NETLIST): FORCE
 
 # Scan shift
 check-scan-shift: $(NETLIST)
-	@$(call verdict,scan_shift,python3 scripts/signoff_scan.py --netlist $(NETLIST) --work $(CHECKS)/scan_shift --threads $(THREADS))
+	@$(call verdict,scan_shift,python3 scripts/signoff_scan.py --netlist $(NETLIST) --settings $(SETTINGS) \
+	    --work $(CHECKS)/scan_shift --threads $(THREADS))
 
 check-scan-shift-fault: $(NETLIST)
 	@mkdir -p $(CHECKS)/fault
 	@python3 tests/scan/break_chain.py scan_input $(NETLIST) $(CHECKS)/fault/scan_input.v
 	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/scan_input.v \
-	    --work $(CHECKS)/fault/scan_input --threads $(THREADS),scan flops on no chain,scan_input)
+	    --settings $(SETTINGS) --work $(CHECKS)/fault/scan_input --threads $(THREADS),scan flops on no chain,scan_input)
 	@python3 tests/scan/break_chain.py gate_enable $(NETLIST) $(CHECKS)/fault/gate_enable.v
 	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/gate_enable.v \
-	    --work $(CHECKS)/fault/gate_enable --threads $(THREADS),^SCAN FAIL,gate_enable)
+	    --settings $(SETTINGS) --work $(CHECKS)/fault/gate_enable --threads $(THREADS),^SCAN FAIL,gate_enable)
 
 # Four-state reset
 check-reset-xprop:

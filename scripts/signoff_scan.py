@@ -12,10 +12,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import signoff_cells
 
-# Chains 0 to 2 are clocked by clk and chain 3 by hclk (interface
-# specification, section 10.4).
-CHAIN_CLOCKS = {0: "clk", 1: "clk", 2: "clk", 3: "hclk"}
-
 OWN_MODELS = ["tb/models/ICGx2_ASAP7_75t_L.v", "rtl/models/fakeram7_64x256.v"]
 BENCH      = "tests/scan/scan_shift_tb.sv"
 
@@ -25,8 +21,25 @@ class TraceError(Exception):
 
 
 # ============================================================================
-# Netlist
+# Level and netlist
 # ============================================================================
+
+def level_chains(settings):
+    """Clock of each scan chain, from the level's layout settings."""
+    script = "source %s\nforeach chain $clk_chains {puts \"$chain clk\"}\n" \
+             "foreach chain $hclk_chains {puts \"$chain hclk\"}\n" % settings
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise TraceError("no chains in %s: %s" % (settings, result.stderr.strip() or result.stdout.strip()))
+    chains = {}
+    for line in result.stdout.split("\n"):
+        if line.strip():
+            index, clock = line.split()
+            chains[int(index)] = clock
+    if sorted(chains) != list(range(len(chains))) or not chains:
+        raise TraceError("chains %s of %s are not numbered from 0" % (sorted(chains), settings))
+    return chains
+
 
 def module_pins(paths):
     """Pin directions and one-input cell kinds from Verilog models."""
@@ -56,6 +69,7 @@ def read_netlist(path, pins):
     instances = {}
     alias = {}
     ports = {}
+    top = re.search(r"^\s*module\s+(\w+)", text, flags=re.M)
     for statement in text.split(";"):
         statement = statement.strip()
         word = statement.split(None, 1)[0] if statement else ""
@@ -82,7 +96,7 @@ def read_netlist(path, pins):
         for pin, net in connections.items():
             if pins[master].get(pin) == "output" and net:
                 drivers[net] = (name, pin)
-    return instances, drivers, ports, alias
+    return top.group(1) if top else None, instances, drivers, ports, alias
 
 
 # ============================================================================
@@ -92,7 +106,7 @@ def read_netlist(path, pins):
 class Netlist:
     def __init__(self, path, model_paths):
         self.pins, self.kinds = module_pins(model_paths)
-        self.instances, self.drivers, self.ports, self.alias = read_netlist(path, self.pins)
+        self.top, self.instances, self.drivers, self.ports, self.alias = read_netlist(path, self.pins)
 
     def resolve(self, net):
         seen = 0
@@ -161,15 +175,15 @@ class Netlist:
         raise TraceError("chain %d loops" % index)
 
 
-def trace(netlist):
+def trace(netlist, chain_clocks):
     """Chains with their lengths and inversions, and structural faults."""
     faults = []
     chains = {}
     count = sum(1 for port in netlist.ports if port.startswith("scan_out["))
-    if count != len(CHAIN_CLOCKS):
-        faults.append("%d scan outputs, the specification has %d chains" % (count, len(CHAIN_CLOCKS)))
+    if count != len(chain_clocks):
+        faults.append("%d scan outputs, the level has %d chains" % (count, len(chain_clocks)))
     owner = {}
-    for index, clock in sorted(CHAIN_CLOCKS.items()):
+    for index, clock in sorted(chain_clocks.items()):
         try:
             flops, inverted = netlist.chain(index)
         except TraceError as error:
@@ -198,12 +212,13 @@ def trace(netlist):
 # Simulation
 # ============================================================================
 
-def simulate(arguments, chains, models):
+def simulate(arguments, top, chains, models):
     work = arguments.work
     sources = [models] + OWN_MODELS + [arguments.netlist, BENCH]
+    defines = ["+define+MDET_TOP=%s" % top, "+define+MDET_CHAINS=%d" % len(chains)]
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
              "--top-module", "scan_shift_tb", "-Mdir", os.path.join(work, "obj"),
-             "-j", str(arguments.threads)] + sources
+             "-j", str(arguments.threads)] + defines + sources
     with open(os.path.join(work, "build.log"), "w") as log:
         if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             return None, "the bench did not build (%s)" % os.path.join(work, "build.log")
@@ -231,6 +246,7 @@ def simulate(arguments, chains, models):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist with the chains stitched")
+    parser.add_argument("--settings", required=True, help="layout settings of the level, with its chains")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
@@ -245,20 +261,25 @@ def main():
         return 1
 
     # Trace
+    try:
+        chain_clocks = level_chains(arguments.settings)
+    except TraceError as error:
+        print("CHECK scan_shift FAIL %s" % error)
+        return 1
     netlist = Netlist(arguments.netlist, [models] + OWN_MODELS)
-    chains, scan_flops, faults = trace(netlist)
+    chains, scan_flops, faults = trace(netlist, chain_clocks)
     for index, (flops, inverted) in sorted(chains.items()):
         print("chain %d  %-4s %6d flops  inversion %d  first %s  last %s" %
-              (index, CHAIN_CLOCKS[index], len(flops), inverted, flops[0] if flops else "-", flops[-1] if flops else "-"))
+              (index, chain_clocks[index], len(flops), inverted, flops[0] if flops else "-", flops[-1] if flops else "-"))
     for fault in faults:
         print("FAULT " + fault)
-    lengths = "/".join(str(len(chains[index][0])) if index in chains else "-" for index in sorted(CHAIN_CLOCKS))
-    if len(chains) != len(CHAIN_CLOCKS):
+    lengths = "/".join(str(len(chains[index][0])) if index in chains else "-" for index in sorted(chain_clocks))
+    if len(chains) != len(chain_clocks):
         print("CHECK scan_shift FAIL chains %s traced, %d faults" % (lengths, len(faults)))
         return 1
 
     # Shift
-    passed, summary = simulate(arguments, chains, models)
+    passed, summary = simulate(arguments, netlist.top, chains, models)
     print(summary)
     if passed and not faults:
         print("CHECK scan_shift PASS chains %s of %d scan flops shift through" % (lengths, len(scan_flops)))

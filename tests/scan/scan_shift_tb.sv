@@ -3,9 +3,18 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// The check gives the netlist's top and chain count as MDET_TOP and
+// MDET_CHAINS; without them the bench takes mdet with four chains.
+`ifndef MDET_TOP
+`define MDET_TOP mdet
+`endif
+`ifndef MDET_CHAINS
+`define MDET_CHAINS 4
+`endif
+
 module scan_shift_tb;
 
-  localparam CHAINS = 4;
+  localparam CHAINS = `MDET_CHAINS;
 
   logic         clk;
   logic         hclk;
@@ -13,8 +22,8 @@ module scan_shift_tb;
   logic         hresetn;
   logic         scan_en;
   logic         test_mode;
-  logic [3:0]   scan_in;
-  wire  [3:0]   scan_out;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
 
   wire          in_ready;
   wire  [159:0] out_data;
@@ -23,7 +32,7 @@ module scan_shift_tb;
   wire          ahb_hresp;
   wire  [31:0]  ahb_hrdata;
 
-  mdet dut (
+  `MDET_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_data       (128'd0),
@@ -109,7 +118,7 @@ module scan_shift_tb;
     hresetn   = 1;
     scan_en   = 1;
     test_mode = 1;
-    scan_in   = 4'd0;
+    scan_in   = '0;
     @(negedge clk);
 
     for (int n = 1; n <= cycles; n++) begin
