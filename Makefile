@@ -323,27 +323,27 @@ check-scan-shift-fault: $(NETLIST)
 
 # Four-state reset
 check-reset-xprop:
-	@$(call verdict,reset_xprop,python3 scripts/signoff_xprop.py --work $(CHECKS)/reset_xprop)
+	@$(call verdict,reset_xprop,python3 scripts/signoff_xprop.py --design $(DESIGN) --work $(CHECKS)/reset_xprop)
 
 check-reset-xprop-fault:
 	@rm -rf $(CHECKS)/fault/rtl
 	@mkdir -p $(CHECKS)/fault
 	@cp -r rtl $(CHECKS)/fault/rtl
 	@patch -s -p1 -d $(CHECKS)/fault < tests/xprop/out_valid_no_reset.patch
-	@$(call refused,reset_xprop,python3 scripts/signoff_xprop.py --work $(CHECKS)/fault/reset_xprop \
-	    --rtl $(CHECKS)/fault/rtl,out_valid is x)
+	@$(call refused,reset_xprop,python3 scripts/signoff_xprop.py --design $(DESIGN) \
+	    --work $(CHECKS)/fault/reset_xprop --rtl $(CHECKS)/fault/rtl,out_valid is x)
 
 check-reset-xprop-netlist: $(NETLIST)
-	@$(call verdict,reset_xprop_netlist,python3 scripts/signoff_xprop.py --work $(CHECKS)/reset_xprop_netlist \
-	    --netlist $(NETLIST))
+	@$(call verdict,reset_xprop_netlist,python3 scripts/signoff_xprop.py --design $(DESIGN) \
+	    --work $(CHECKS)/reset_xprop_netlist --netlist $(NETLIST))
 
 # rst_n tied high in a copy of the netlist, so the core is never reset.
 check-reset-xprop-netlist-fault: $(NETLIST)
 	@mkdir -p $(CHECKS)/fault
 	@sed "s/(rst_n)/(1'b1)/" $(NETLIST) > $(CHECKS)/fault/no_core_reset.v
 	@! cmp -s $(NETLIST) $(CHECKS)/fault/no_core_reset.v
-	@$(call refused,reset_xprop_netlist,python3 scripts/signoff_xprop.py --work $(CHECKS)/fault/reset_xprop_netlist \
-	    --netlist $(CHECKS)/fault/no_core_reset.v,out_valid is x)
+	@$(call refused,reset_xprop_netlist,python3 scripts/signoff_xprop.py --design $(DESIGN) \
+	    --work $(CHECKS)/fault/reset_xprop_netlist --netlist $(CHECKS)/fault/no_core_reset.v,out_valid is x)
 
 # Sorter loop
 check-sorter-loop:

@@ -24,11 +24,13 @@ TIMEOUT_S  = 900
 OFFSETS = ["0.0", "0.37", "1.6"]
 
 
-def design_sources(rtl_dir):
-    with open("design.json") as handle:
-        files = json.load(handle)["files"]
-    return [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
-            for path in files]
+def design_sources(design, rtl_dir):
+    """The level's RTL files, taken from rtl_dir, and its defines."""
+    with open(design) as handle:
+        level = json.load(handle)
+    files = [os.path.join(rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
+             for path in level["files"]]
+    return files, ["+define+" + define for define in level.get("defines", [])]
 
 
 def cell_models(sources, work):
@@ -44,6 +46,7 @@ def cell_models(sources, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--design", required=True, help="design file of the level")
     parser.add_argument("--rtl", default="rtl", help="folder that stands for rtl/")
     parser.add_argument("--netlist", help="judge this netlist in place of the RTL")
     arguments = parser.parse_args()
@@ -52,13 +55,17 @@ def main():
 
     # Sources
     # Kit cells that the RTL or the netlist instantiates are modelled from
-    # Liberty, the clock gate and the SRAM by their own models.
-    sources = [arguments.netlist] if arguments.netlist else design_sources(arguments.rtl)
+    # Liberty, the clock gate and the SRAM by their own models. The level's
+    # defines name the top and size its scan ports, for the netlist's bench
+    # too.
+    sources, defines = design_sources(arguments.design, arguments.rtl)
+    if arguments.netlist:
+        sources = [arguments.netlist]
     models = cell_models(sources, arguments.work)
     if models is None:
         print("CHECK %s FAIL cell models missing" % name)
         return 1
-    sources = list(dict.fromkeys([models] + sources + [SRAM, CLOCK_GATE, BENCH]))
+    sources = defines + list(dict.fromkeys([models] + sources + [SRAM, CLOCK_GATE, BENCH]))
 
     # Runs
     passed = 0

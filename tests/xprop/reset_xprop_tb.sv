@@ -3,6 +3,15 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// The check gives the level's top and chain count as MDET_TOP and
+// MDET_CHAINS; without them the bench takes mdet with four chains.
+`ifndef MDET_TOP
+`define MDET_TOP mdet
+`endif
+`ifndef MDET_CHAINS
+`define MDET_CHAINS 4
+`endif
+
 module reset_xprop_tb;
 
   localparam real CLK_PERIOD  = 1.01725;
@@ -29,7 +38,7 @@ module reset_xprop_tb;
   logic         ahb_hready;
   logic         scan_en;
   logic         test_mode;
-  logic [3:0]   scan_in;
+  logic [`MDET_CHAINS-1:0] scan_in;
 
   wire          in_ready;
   wire  [159:0] out_data;
@@ -37,9 +46,9 @@ module reset_xprop_tb;
   wire          ahb_hreadyout;
   wire          ahb_hresp;
   wire  [31:0]  ahb_hrdata;
-  wire  [3:0]   scan_out;
+  wire  [`MDET_CHAINS-1:0] scan_out;
 
-  mdet dut (
+  `MDET_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_data       (in_data),
