@@ -288,8 +288,8 @@ refused = mkdir -p $(CHECKS)/fault; log=$(CHECKS)/fault/$(or $(4),$(1)).log; $(2
           fi
 
 # Timing sessions
-# $(call timing,NAME,DEF,PARASITICS,SDC)
-timing = env CHECK_DIR=$(CHECKS)/$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SDC=$(4)
+# $(call timing,NAME,DEF,PARASITICS,SDC): SDC stands in for the level's mode file
+timing = env CHECK_DIR=$(CHECKS)/$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SDC=$(4) CHECK_CONSTRAINTS="$(SDC)"
 
 own-checks:
 	@failed=""; \
@@ -347,12 +347,12 @@ check-reset-xprop-netlist-fault: $(NETLIST)
 
 # Sorter loop
 check-sorter-loop:
-	@$(call verdict,sorter_loop,$(call timing,sorter_loop,$(FINAL_DEF),$(PARASITICS),) \
+	@$(call verdict,sorter_loop,$(call timing,sorter_loop,$(FINAL_DEF),$(PARASITICS),) CHECK_LANES=$(LANES) \
 	    $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl)
 
 check-sorter-loop-fault:
 	@$(call refused,sorter_loop,$(call timing,fault/sorter_loop,$(FINAL_DEF),$(PARASITICS),tests/faults/sorter_loop_multicycle.sdc) \
-	    $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl,an SDC exception changes the loop paths)
+	    CHECK_LANES=$(LANES) $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl,an SDC exception changes the loop paths)
 
 # SLVT share
 check-vt-share: $(NETLIST)
@@ -387,11 +387,11 @@ check-clock-tree-fault:
 # Clock tree slew
 check-clock-slew:
 	@$(call verdict,clock_slew,$(call timing,clock_slew,$(FINAL_DEF),$(PARASITICS),) \
-	    scripts/signoff_clock_slew.sh)
+	    CHECK_THREADS=$(THREADS) scripts/signoff_clock_slew.sh)
 
 check-clock-slew-fault:
 	@$(call refused,clock_slew,$(call timing,fault/clock_slew,$(FINAL_DEF),$(PARASITICS),tests/faults/clock_slew_limit.sdc) \
-	    scripts/signoff_clock_slew.sh,CHECK clock_slew FAIL)
+	    CHECK_THREADS=$(THREADS) scripts/signoff_clock_slew.sh,CHECK clock_slew FAIL)
 
 # ============================================================================
 # Hand-off checks

@@ -9,7 +9,7 @@ failed=""
 figures=""
 for mode in func shift; do
     log=$CHECK_DIR/clock_slew_$mode.log
-    env CHECK_MODE=$mode openroad -no_splash -exit -threads 8 scripts/signoff_clock_slew.tcl > "$log" 2>&1
+    env CHECK_MODE=$mode openroad -no_splash -exit -threads "${CHECK_THREADS:-4}" scripts/signoff_clock_slew.tcl > "$log" 2>&1
     status=$?
     grep -v '^\[' "$log" | grep -v '^MODE '
     line=$(grep "^MODE $mode " "$log" | tail -1)

@@ -45,6 +45,13 @@ if {[catch {
     if {![dict size $lanes]} {
         error "no sorter bank registers found"
     }
+    set level_lanes {}
+    for {set lane 0} {$lane < $::env(CHECK_LANES)} {incr lane} {
+        lappend level_lanes $lane
+    }
+    if {[lsort -integer [dict keys $lanes]] ne $level_lanes} {
+        error "sorter banks in lanes [lsort -integer [dict keys $lanes]], the level has $::env(CHECK_LANES) lanes"
+    }
 
     # Loop paths
     # One path per endpoint, as endpoint and slack in ps, for each check.

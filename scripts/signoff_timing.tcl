@@ -128,14 +128,23 @@ proc tree_built {} {
 }
 
 # Mode constraints
-# CHECK_SDC may name another file for the mode; clocks are propagated once
-# the tree is built.
+# CHECK_CONSTRAINTS lists the level's constraint files, one of them named
+# after each mode. CHECK_SDC may name another file for the mode; clocks are
+# propagated once the tree is built.
+proc mode_sdc {mode} {
+    set files [lsearch -all -inline -glob $::env(CHECK_CONSTRAINTS) *_$mode.sdc]
+    if {[llength $files] != 1} {
+        error "no single $mode mode file among the constraints $::env(CHECK_CONSTRAINTS)"
+    }
+    return [lindex $files 0]
+}
+
 proc read_mode {mode} {
     set ::clock_tree_built [tree_built]
     if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
         read_sdc $::env(CHECK_SDC)
     } else {
-        read_sdc constraints/mdet_$mode.sdc
+        read_sdc [mode_sdc $mode]
     }
     return [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 }

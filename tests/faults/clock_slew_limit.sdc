@@ -2,7 +2,7 @@
 # clock_slew_limit.sdc : deliberate test bug, clock slew limit no tree meets
 # ============================================================================
 
-source constraints/mdet_$::env(CHECK_MODE).sdc
+source [mode_sdc $::env(CHECK_MODE)]
 
 # Clock slew
 # A 5 ps limit on every clock path, far under what any buffer gives, so the

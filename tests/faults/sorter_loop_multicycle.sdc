@@ -2,7 +2,7 @@
 # sorter_loop_multicycle.sdc : deliberate test bug, exception on the sorter loop
 # ============================================================================
 
-source constraints/mdet_func.sdc
+source [mode_sdc func]
 
 # Sorter loop
 # A two-cycle setup on the paths into the first lane's sorter banks, which
