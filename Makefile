@@ -366,12 +366,12 @@ check-vt-share-fault: $(NETLIST)
 
 # Utilization
 check-utilization:
-	@$(call verdict,utilization,env CHECK_SWAP_DEF=$(SWAP_DEF) CHECK_DEF=$(FINAL_DEF) \
+	@$(call verdict,utilization,env CHECK_SWAP_DEF=$(SWAP_DEF) CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=$(SETTINGS) \
 	    $(VIEWER) scripts/signoff_utilization.tcl)
 
 # The floorplan before the scan swap stands for an outline sized without scan.
 check-utilization-fault:
-	@$(call refused,utilization,env CHECK_SWAP_DEF=$(PLAIN_DEF) CHECK_DEF=$(FINAL_DEF) \
+	@$(call refused,utilization,env CHECK_SWAP_DEF=$(PLAIN_DEF) CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=$(SETTINGS) \
 	    $(VIEWER) scripts/signoff_utilization.tcl,CHECK utilization FAIL start)
 
 # Clock insertion delay and skew

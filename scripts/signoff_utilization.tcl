@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Utilization counts standard cells and SRAMs over the core; taps, fill and
-# decap cells are left out, as when the outline was sized.
-set start_target 0.53
+# decap cells are left out, as when the outline was sized. The start target
+# is the level's own setting.
+source $::env(CHECK_SETTINGS)
+set start_target $start_utilization
 set tolerance    0.01
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
