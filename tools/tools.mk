@@ -20,7 +20,7 @@ layout = env BLOCK=$(BLOCK) BUILD_DIR=$(1) $(4) $(PNR) -log $(3) $(2) > /dev/nul
 
 # Floorplan check
 # $(call check_floorplan,DEF,SETTINGS)
-check_floorplan = env BLOCK=$(BLOCK) CHECK_DEF=$(1) CHECK_SETTINGS=$(2) \
+check_floorplan = env BLOCK=$(BLOCK) CHECK_LANES=$(LANES) CHECK_CHAINS=$(CHAINS) CHECK_DEF=$(1) CHECK_SETTINGS=$(2) \
                   $(VIEWER) scripts/check_floorplan.tcl
 
 # Equivalence
