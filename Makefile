@@ -183,20 +183,26 @@ check-floorplan: $(BUILD)/4_place.odb
 check-final: $(FINAL_DIR)/$(BLOCK).def check-lef
 	$(call check_floorplan,$(FINAL_DIR)/$(BLOCK).def,$(SETTINGS))
 
-# The check must refuse a layout whose SRAM is turned the wrong way, and
-# targets that the layout does not meet.
+# The check must refuse a layout whose SRAM is turned the wrong way, one
+# whose first SRAM pair is raised off the south edge by 10.8 um, and targets
+# that the layout does not meet.
 check-floorplan-fault: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/fault
 	@sed '0,/ fakeram7_64x256 + \([A-Z]*\) ( \([0-9]*\) \([0-9]*\) ) FN ;/s// fakeram7_64x256 + \1 ( \2 \3 ) N ;/' \
 	    $(BUILD)/4_place.def > $(BUILD)/fault/turned.def
 	@! $(call check_floorplan,$(BUILD)/fault/turned.def,$(SETTINGS)) > $(BUILD)/fault/turned.log 2>&1
 	@grep -q '^FAIL lane 0 SRAM orientations' $(BUILD)/fault/turned.log
+	@awk '$$3 == "fakeram7_64x256" && index($$2, "g_lane\\[0\\]") == 1 {$$8 += 10800} {print}' \
+	    $(BUILD)/4_place.def > $(BUILD)/fault/raised.def
+	@! $(call check_floorplan,$(BUILD)/fault/raised.def,$(SETTINGS)) > $(BUILD)/fault/raised.log 2>&1
+	@grep -q '^FAIL lane 0 SRAM pair on the south edge' $(BUILD)/fault/raised.log
 	@! $(call check_floorplan,$(BUILD)/4_place.def,tests/cases/floorplan_fault_settings.tcl) > $(BUILD)/fault/settings.log 2>&1
 	@grep -q '^FAIL core .* height over width' $(BUILD)/fault/settings.log
 	@grep -q '^FAIL utilization' $(BUILD)/fault/settings.log
 	@grep -q '^FAIL .* pins on the west edge' $(BUILD)/fault/settings.log
-	@grep -q '^FAIL chain 4 starts' $(BUILD)/fault/settings.log
-	@echo "PASS floorplan check refuses a turned SRAM and four broken targets"
+	@grep -q '^FAIL .* chains in the settings, $(CHAINS) in the level' $(BUILD)/fault/settings.log
+	@grep -q '^FAIL chain $(CHAINS) starts' $(BUILD)/fault/settings.log
+	@echo "PASS floorplan check refuses a turned SRAM, a raised SRAM pair and five broken targets"
 
 equivalence: $(BUILD)/4_place.odb
 	$(call equivalence,$(BUILD)/equivalence,4_place,$(BUILD)/synth)

@@ -238,7 +238,14 @@ foreach inst $srams {
 }
 verdict [expr {[llength $srams] == 2 * [dict size $lanes] && [dict size $lanes] > 0}] \
     "[llength $srams] SRAMs, two for each of [dict size $lanes] lanes"
+set lane_count [dict size $lanes]
+verdict [expr {$lane_count == $::env(CHECK_LANES)}] "$lane_count lanes with SRAMs, $::env(CHECK_LANES) in the level"
 
+# SRAM rows
+# The first lane's pair lies on the south edge, the last lane's on the north
+# edge and the others evenly between, each within an M4 track of its place.
+set sram_height [[[ord::get_db] findMaster $sram_master] getHeight]
+set m4_pitch    [[$tech findLayer M4] getPitch]
 set previous_y -1
 foreach lane [lsort -integer [dict keys $lanes]] {
     set pair [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [dict get $lanes $lane]]
@@ -256,6 +263,22 @@ foreach lane [lsort -integer [dict keys $lanes]] {
         "lane $lane east SRAM flush with the core's east edge, west SRAM west of it"
     verdict [expr {$west_y > $previous_y}] "lane $lane SRAMs north of the lanes below"
     set previous_y $west_y
+    if {$lane_count > 1} {
+        set row_y [expr {[$core yMin] + $lane * ([$core dy] - $sram_height) / ($lane_count - 1.0)}]
+    } else {
+        set row_y [$core yMin]
+    }
+    if {$lane == 0} {
+        set place "on the south edge"
+    } elseif {$lane == $lane_count - 1} {
+        set place "on the north edge"
+    } elseif {2 * $lane == $lane_count - 1} {
+        set place "at mid height"
+    } else {
+        set place "at $lane/[expr {$lane_count - 1}] of the height"
+    }
+    verdict [expr {abs($west_y - $row_y) <= $m4_pitch && $east_y == $west_y}] \
+        [format "lane %d SRAM pair %s, at y %.3f um, %.3f um from its place" $lane $place [um $west_y] [um [expr {$west_y - $row_y}]]]
     foreach inst $pair {
         lassign [$inst getLocation] x y
         verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}
@@ -465,6 +488,14 @@ verdict [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops, $p
 verdict [expr {$plain == 2 * [llength $reset_ports]}] "plain flops are two for each reset port"
 
 set chains [concat $clk_chains $hclk_chains]
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} {
+        incr scan_ports
+    }
+}
+verdict [expr {[llength $chains] == $::env(CHECK_CHAINS) && $scan_ports == 2 * [llength $chains]}] \
+    "[llength $chains] chains in the settings, $::env(CHECK_CHAINS) in the level, [expr {$scan_ports / 2}] scan port pairs"
 set seen 0
 foreach chain $chains {
     set clock [expr {$chain in $clk_chains ? "clk" : "hclk"}]
