@@ -79,7 +79,6 @@ module scan_shift_tb;
   bit    invert [CHAINS];
   int    longest;
   int    cycles;
-  bit    sent   [CHAINS][$];
   int    checked[CHAINS];
   int    errors [CHAINS];
   int    seed;
@@ -106,7 +105,11 @@ module scan_shift_tb;
   // Scan input n is driven after clock edge n - 1 and taken at edge n; after
   // edge n the output of a chain of length L shows input n - L + 1, inverted
   // once for every inverting stage.
+  // The inputs of every cycle are kept as one word in a single queue. The
+  // simulator (Verilator 5.046) mixes up an unpacked array of queues whose
+  // size is not a power of two, which failed correct chains at six chains.
   initial begin
+    bit [CHAINS-1:0] sent [$];
     bit bits [CHAINS];
     bit expected;
     int dummy;
@@ -125,13 +128,13 @@ module scan_shift_tb;
       for (int k = 0; k < CHAINS; k++) begin
         bits[k]    = 1'($urandom);
         scan_in[k] = bits[k];
-        sent[k].push_back(bits[k]);
       end
+      sent.push_back(scan_in);
       @(negedge clk);
 
       for (int k = 0; k < CHAINS; k++) begin
         if (n >= length[k]) begin
-          expected = sent[k][n - length[k]] ^ invert[k];
+          expected = sent[n - length[k]][k] ^ invert[k];
           checked[k]++;
           if (scan_out[k] !== expected) begin
             if (errors[k] < 5)
