@@ -33,3 +33,6 @@ release-1,2026-12-25,2,release (clean checkout 81c2666),101475,25620,17302,56.7,
 release-2,2026-12-25,2,release 1.0 (clean checkout 93084fe),101475,25620,17302,56.7,0.0,6.6,0,0,release.rst
 bench-mdet,2026-12-25,2,bench mutants coverage (mutants fail),,,,,,,,,bench_mdet3.rst
 bench-mdet3,2026-12-25,3,bench mutants coverage (mutants fail),,,,,,,,,bench_mdet3.rst
+mutants-mdet3,2026-12-25,3,mutants coverage (survivor 9 unreachable),,,,,,,,,mutant_mdet3.rst
+mutants-mdet,2026-12-25,2,mutants coverage,,,,,,,,,mutant_mdet3.rst
+icg-inversion,2026-12-25,3,clock gate inversions by hand,,,,,,,,,mutant_mdet3.rst

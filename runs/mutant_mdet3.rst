@@ -1,0 +1,171 @@
+.. ===========================================================================
+.. mutant_mdet3.rst : the surviving clock gate mutant at mdet3
+.. ===========================================================================
+
+=================================================
+Run record: inverted clock at a residual register
+=================================================
+
+1 Survivor
+==========
+
+The mutant check at ``mdet3`` on commit ``e8f2ec2`` (run ``mutants-mdet3``)
+caught 29 of 30 drawn mutants and 20 of 20 in control logic. The survivor
+inverts the clock at the ``CLK`` pin of one enumerator clock gate:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 606 s
+            note: survivor 9 (all): rtl/mdet_icg.v:11: g_lane[0].u_lane.g_record[0].u_resid.g_queue[0].u_icg.clk
+                  inverted at pin CLK of g_lane[2].u_lane.u_enum.g_set[0].g_entry[4].u_residual_icg.u_cell
+
+The gate clocks ``entry_residual`` of entry 4 in parent set 0 of lane 2.
+With its clock inverted, the gate's latch opens while ``clk`` is high and
+its output rises at the falling edge. The register therefore takes the same
+``residual_in`` as before, under the same enable, half a cycle early. Both
+the enable (``residual_hit | rst``) and ``residual_in`` come from registers
+on ``clk``, so they hold over the whole cycle and the register agrees with
+the clean design again at every rising edge.
+
+2 Reachability
+==============
+
+The early value can only be seen by logic that samples the register at the
+rising edge that ends its write cycle. The register's one reader is
+``pop_residual``, which ``s1_residual`` takes when ``pop_set`` is 0 and
+``pop_parent`` is 4. A write needs ``residual_hit``, which decodes set 0
+as ``load_set[1:0]`` or ``load_set[3:2]``. Each lane keeps ``pop_bank``
+and the two halves of ``load_bank`` a permutation of the three sets: reset
+gives 0, 1 and 2, and every turn end swaps ``pop_bank`` with one loading
+bank. A set is therefore never popped in a cycle in which it is written,
+and no schedule can read the entry in its write cycle. A read in the cycle
+after a write sees the same value in both designs. This happens at entry
+11, whose residual is written at step 23 of its slot's turn, one cycle
+before its set starts to pop.
+
+Resets were checked too. In functional mode the core reset changes at a
+rising edge, and both designs write the entry in every reset cycle with
+the same last value. In test mode the reset follows ``rst_n``, which the
+bench moves at a falling edge, so the inverted gate can take one write
+more or fewer at the end of a reset. That value is never read, because
+after a reset a parent is popped only after the turn that enumerated it,
+and that turn writes its residual first.
+
+The mutation therefore changes no output in zero-delay simulation from a
+reset with ``scan_en`` low, and no functional test can catch it. With
+``scan_en`` high every gate is open and the early write would show, but
+functional traffic is not defined in that state and the bench holds
+``scan_en`` at 0. The mutant is left as a survivor, and neither the RTL
+nor the bench was changed.
+
+3 Evidence from a scratch copy
+==============================
+
+A scratch copy of the RTL outside the repository was simulated with the
+bench, built with sign-off's simulator options and random start values
+(seed 1). It adds three things:
+
+- a clock gate cell model that inverts ``CLK`` at the instances that a
+  plusarg names, as sign-off's mutated netlist does (``clk ^ on[9]``);
+- a monitor on every enumerator entry that counts, after the first reset
+  and outside reset, residual writes to a set in the cycle it is popped,
+  writes to an entry in the cycle a valid pop reads it, reads in the cycle
+  after a write, and valid reads of an entry not written since the last
+  reset;
+- a digest of every top-level output at every edge of ``clk`` and
+  ``hclk``, so that an output that differs in any cycle, valid or not, is
+  seen.
+
+The table below gives the monitor's totals over the 12 runs of the clean
+copy. The same monitor applied to the list registers, which a pop reads
+and shifts in one cycle by design, counts every valid read, which shows
+that the monitor sees a same-cycle read where one exists.
+
+=============================================== =========== ===========
+Count over all entries, 12 runs                 ``mdet3``   ``mdet``
+=============================================== =========== ===========
+Residual writes                                 172,015     166,281
+Valid residual reads                            202,190     195,510
+Writes to a set in the cycle it is popped       0           0
+Writes in the cycle a valid pop reads the entry 0           0
+Valid reads in the cycle after a write          37          37
+Valid reads with no write since the reset       0           0
+List registers read in their update cycle       202,190     195,510
+=============================================== =========== ===========
+
+The 37 reads in the cycle after a write are all at entry 11 in the ``ties``
+run. Entry 4 of set 0 in lane 2 alone was written 1,328 times and read
+1,501 times by valid pops at ``mdet3``, none of them in its write cycle.
+With the survivor's gate inverted, all 12 runs pass and every output digest
+equals the clean copy's.
+
+4 Same mutation elsewhere
+=========================
+
+Each residual clock gate was then inverted alone, in every lane, set and
+entry. The table below also gives other clock gate kinds, each with all its
+instances inverted together, to show how far the weakness reaches.
+
+=============================================== ============== ============== ====================
+Clock inverted at                               ``mdet3``      ``mdet``       Runs failing
+=============================================== ============== ============== ====================
+Each residual gate alone                        0 of 108       0 of 72        none, digests equal
+Every residual gate together                    not caught     not caught     none, digests equal
+List gate of entry 4, set 0 (lane 2 or 1)       caught         caught         10 of 12, 11 of 12
+Every list gate together                        caught         caught         11 of 12
+Vector gates (``u_vector_icg``)                 not caught     not caught     none, digests equal
+R column gates (``u_r_icg``)                    not caught     not caught     none, digests equal
+Pop queue gates (``g_queue[*].u_icg``)          not caught     not caught     none, digests equal
+Record data gates (``u_data_icg``)              caught         caught         11 of 12
+Record update gates (``u_update_icg``)          caught         caught         11 of 12
+=============================================== ============== ============== ====================
+
+An inverted clock escapes wherever the gated register is written a cycle or
+more before every read. The residual, vector, R column and pop queue
+registers are all of this kind, so any mutant drawn there survives in the
+same way. The list, data and update registers are read in their write
+cycle and such mutants are caught.
+
+5 Sign-off runs
+===============
+
+Both levels were run on commit ``e8f2ec2`` with the commands below, each in
+its own output folder. The bench was not changed, so these runs stand for
+both before and after.
+
+.. code-block:: sh
+
+    signoff run signoff/mdet3.toml --only mutants  -j 2 --out build/signoff/mutants-mdet3
+    signoff run signoff/mdet.toml  --only mutants  -j 2 --out build/signoff/mutants-mdet
+    signoff run signoff/mdet3.toml --only coverage -j 2 --out build/signoff/coverage-mdet3
+    signoff run signoff/mdet.toml  --only coverage -j 2 --out build/signoff/coverage-mdet
+
+The results are as follows.
+
+================================== ======================= =======================
+Figure                             ``mdet3``               ``mdet``
+================================== ======================= =======================
+Mutants caught, all                29 of 30 (2 equivalent) 30 of 30 (2 equivalent)
+Mutants caught, control            20 of 20                20 of 20
+Mutant check time                  606 s                   420 s
+Line coverage                      99.874% (794 of 795)    99.874% (794 of 795)
+Branch coverage                    99.741% (385 of 386)    99.741% (385 of 386)
+================================== ======================= =======================
+
+Both levels pass the bars of 26 of 30 and 14 of 20. The uncovered line and
+branch at both levels is the ``default`` item of the ``step`` case in
+``mdet_resid``, which no step from 0 to 23 reaches.
+
+6 Open items
+============
+
+- Mutant 9 at ``mdet3`` survives and will survive any bench. The same holds
+  for an inverted clock at any residual, vector, R column or pop queue
+  clock gate, so a later draw may leave another such survivor.
+- The proof that sign-off runs on a survivor did not finish on the full
+  design. No formal proof of the invariant on ``pop_bank`` and
+  ``load_bank`` was written, and the argument above rests on the RTL and
+  on the 12 simulated runs.
+- The monitor and the scratch cell model live only in the scratch copy and
+  are not part of the bench. Nothing was simulated with ``scan_en`` high
+  and a gate inverted.
