@@ -78,6 +78,10 @@ Still open or weak:
   vectors/s, against 92.2 M at three lanes.
 - The sorter's shift-back condition at entries 0, 5 and 9 to 11 and a lost
   clear at entry 11 change no output, so such mutants would survive.
+- An inverted clock at an enumerator residual, vector, R column or pop
+  queue clock gate changes no output, because those registers are written
+  at least a cycle before every read. Mutant 9 at `mdet3` is of this kind
+  and survives (29 of 30 caught, `runs/mutant_mdet3.rst`).
 - The timing models cover the functional mode only, and the kit's single
   RC corner makes the maximum and minimum SPEF files equal.
 - The own clock tree check reports the insertion range over every clock
