@@ -306,11 +306,12 @@ has no overflow and no router violation (run ``route-final``).
 -----------
 
 ``mdet3`` is the same RTL at ``LANES`` = 3 with six scan chains, built as a
-macro of its own name. The top takes its name, lane count and chain count
-from the defines ``MDET_TOP``, ``MDET_LANES`` and ``MDET_CHAINS``, which only
-``mdet3``'s design file, make settings (``flow/mdet3/level.mk``) and
-synthesis set; without them the top is ``mdet`` as released, and its netlist
-is unchanged byte for byte. At 32 cycles a vector one instance accepts
+macro of its own name. The define ``MDET3``, which only ``mdet3``'s design
+file and make settings (``flow/mdet3/level.mk``) set, selects the top's
+declaration ``mdet3`` with three lanes and six chains; without it the top is
+``mdet`` as released, and its netlist is unchanged byte for byte. The
+module names are written out, because sign-off's mutant build finds the
+top's file by its name. At 32 cycles a vector one instance accepts
 30.72 M vectors/s, and three instances carry the 91.7 M resource elements a
 second of a 100 MHz carrier at 30 kHz spacing.
 

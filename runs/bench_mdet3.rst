@@ -103,8 +103,10 @@ written out, ``signoff-7`` caught every mutant. A scratch rebuild of the
 ``mdet`` mutant bench outside the repository, from sign-off's own build
 command with ``rtl/mdet.v`` left out, failed ``workload`` for mutants 9
 (``in_ready`` high in the core reset) and 5 (no transfer for 6000 cycles),
-both of which had survived. The bench is not at fault and the RTL was left
-as it is, so both levels stay open on this check.
+both of which had survived. The bench is not at fault. The top's
+declaration was then written out for each level, selected by the define
+``MDET3``, and the same check caught 30 of 30 and 20 of 20 at ``mdet`` and
+29 of 30 and 20 of 20 at ``mdet3`` (record ``mutant_mdet3.rst``).
 
 5 Not run
 =========

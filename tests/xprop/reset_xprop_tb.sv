@@ -3,12 +3,13 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-// The check gives the level's top and chain count as MDET_TOP and
-// MDET_CHAINS; without them the bench takes mdet with four chains.
-`ifndef MDET_TOP
-`define MDET_TOP mdet
-`endif
-`ifndef MDET_CHAINS
+// With the level's define MDET3 the bench takes mdet3 and its six scan
+// chains, else mdet with four.
+`ifdef MDET3
+`define MDET_TOP    mdet3
+`define MDET_CHAINS 6
+`else
+`define MDET_TOP    mdet
 `define MDET_CHAINS 4
 `endif
 
