@@ -184,20 +184,26 @@ check-floorplan: $(BUILD)/4_place.odb
 check-final: $(FINAL_DIR)/$(BLOCK).def check-lef
 	$(call check_floorplan,$(FINAL_DIR)/$(BLOCK).def,$(SETTINGS))
 
-# The check must refuse a layout whose SRAM is turned the wrong way, and
-# targets that the layout does not meet.
+# The check must refuse a layout whose SRAM is turned the wrong way, one
+# whose first SRAM pair is raised off the south edge by 10.8 um, and targets
+# that the layout does not meet.
 check-floorplan-fault: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/fault
 	@sed '0,/ fakeram7_64x256 + \([A-Z]*\) ( \([0-9]*\) \([0-9]*\) ) FN ;/s// fakeram7_64x256 + \1 ( \2 \3 ) N ;/' \
 	    $(BUILD)/4_place.def > $(BUILD)/fault/turned.def
 	@! $(call check_floorplan,$(BUILD)/fault/turned.def,$(SETTINGS)) > $(BUILD)/fault/turned.log 2>&1
 	@grep -q '^FAIL lane 0 SRAM orientations' $(BUILD)/fault/turned.log
+	@awk '$$3 == "fakeram7_64x256" && index($$2, "g_lane\\[0\\]") == 1 {$$8 += 10800} {print}' \
+	    $(BUILD)/4_place.def > $(BUILD)/fault/raised.def
+	@! $(call check_floorplan,$(BUILD)/fault/raised.def,$(SETTINGS)) > $(BUILD)/fault/raised.log 2>&1
+	@grep -q '^FAIL lane 0 SRAM pair on the south edge' $(BUILD)/fault/raised.log
 	@! $(call check_floorplan,$(BUILD)/4_place.def,tests/cases/floorplan_fault_settings.tcl) > $(BUILD)/fault/settings.log 2>&1
 	@grep -q '^FAIL core .* height over width' $(BUILD)/fault/settings.log
 	@grep -q '^FAIL utilization' $(BUILD)/fault/settings.log
 	@grep -q '^FAIL .* pins on the west edge' $(BUILD)/fault/settings.log
-	@grep -q '^FAIL chain 4 starts' $(BUILD)/fault/settings.log
-	@echo "PASS floorplan check refuses a turned SRAM and four broken targets"
+	@grep -q '^FAIL .* chains in the settings, $(CHAINS) in the level' $(BUILD)/fault/settings.log
+	@grep -q '^FAIL chain $(CHAINS) starts' $(BUILD)/fault/settings.log
+	@echo "PASS floorplan check refuses a turned SRAM, a raised SRAM pair and five broken targets"
 
 equivalence: $(BUILD)/4_place.odb
 	$(call equivalence,$(BUILD)/equivalence,4_place,$(BUILD)/synth)
@@ -313,8 +319,8 @@ refused = mkdir -p $(CHECKS)/fault; log=$(CHECKS)/fault/$(or $(4),$(1)).log; $(2
           fi
 
 # Timing sessions
-# $(call timing,NAME,DEF,PARASITICS,SDC)
-timing = env CHECK_DIR=$(CHECKS)/$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SDC=$(4)
+# $(call timing,NAME,DEF,PARASITICS,SDC): SDC stands in for the level's mode file
+timing = env CHECK_DIR=$(CHECKS)/$(1) CHECK_DEF=$(2) CHECK_PARASITICS=$(3) CHECK_SDC=$(4) CHECK_CONSTRAINTS="$(SDC)"
 
 own-checks:
 	@failed=""; \
@@ -334,49 +340,50 @@ $(NETLIST): FORCE
 
 # Scan shift
 check-scan-shift: $(NETLIST)
-	@$(call verdict,scan_shift,python3 scripts/signoff_scan.py --netlist $(NETLIST) --work $(CHECKS)/scan_shift --threads $(THREADS))
+	@$(call verdict,scan_shift,python3 scripts/signoff_scan.py --netlist $(NETLIST) --settings $(SETTINGS) \
+	    --work $(CHECKS)/scan_shift --threads $(THREADS))
 
 check-scan-shift-fault: $(NETLIST)
 	@mkdir -p $(CHECKS)/fault
 	@python3 tests/scan/break_chain.py scan_input $(NETLIST) $(CHECKS)/fault/scan_input.v
 	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/scan_input.v \
-	    --work $(CHECKS)/fault/scan_input --threads $(THREADS),scan flops on no chain,scan_input)
+	    --settings $(SETTINGS) --work $(CHECKS)/fault/scan_input --threads $(THREADS),scan flops on no chain,scan_input)
 	@python3 tests/scan/break_chain.py gate_enable $(NETLIST) $(CHECKS)/fault/gate_enable.v
 	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/gate_enable.v \
-	    --work $(CHECKS)/fault/gate_enable --threads $(THREADS),^SCAN FAIL,gate_enable)
+	    --settings $(SETTINGS) --work $(CHECKS)/fault/gate_enable --threads $(THREADS),^SCAN FAIL,gate_enable)
 
 # Four-state reset
 check-reset-xprop:
-	@$(call verdict,reset_xprop,python3 scripts/signoff_xprop.py --work $(CHECKS)/reset_xprop)
+	@$(call verdict,reset_xprop,python3 scripts/signoff_xprop.py --design $(DESIGN) --work $(CHECKS)/reset_xprop)
 
 check-reset-xprop-fault:
 	@rm -rf $(CHECKS)/fault/rtl
 	@mkdir -p $(CHECKS)/fault
 	@cp -r rtl $(CHECKS)/fault/rtl
 	@patch -s -p1 -d $(CHECKS)/fault < tests/xprop/out_valid_no_reset.patch
-	@$(call refused,reset_xprop,python3 scripts/signoff_xprop.py --work $(CHECKS)/fault/reset_xprop \
-	    --rtl $(CHECKS)/fault/rtl,out_valid is x)
+	@$(call refused,reset_xprop,python3 scripts/signoff_xprop.py --design $(DESIGN) \
+	    --work $(CHECKS)/fault/reset_xprop --rtl $(CHECKS)/fault/rtl,out_valid is x)
 
 check-reset-xprop-netlist: $(NETLIST)
-	@$(call verdict,reset_xprop_netlist,python3 scripts/signoff_xprop.py --work $(CHECKS)/reset_xprop_netlist \
-	    --netlist $(NETLIST))
+	@$(call verdict,reset_xprop_netlist,python3 scripts/signoff_xprop.py --design $(DESIGN) \
+	    --work $(CHECKS)/reset_xprop_netlist --netlist $(NETLIST))
 
 # rst_n tied high in a copy of the netlist, so the core is never reset.
 check-reset-xprop-netlist-fault: $(NETLIST)
 	@mkdir -p $(CHECKS)/fault
 	@sed "s/(rst_n)/(1'b1)/" $(NETLIST) > $(CHECKS)/fault/no_core_reset.v
 	@! cmp -s $(NETLIST) $(CHECKS)/fault/no_core_reset.v
-	@$(call refused,reset_xprop_netlist,python3 scripts/signoff_xprop.py --work $(CHECKS)/fault/reset_xprop_netlist \
-	    --netlist $(CHECKS)/fault/no_core_reset.v,out_valid is x)
+	@$(call refused,reset_xprop_netlist,python3 scripts/signoff_xprop.py --design $(DESIGN) \
+	    --work $(CHECKS)/fault/reset_xprop_netlist --netlist $(CHECKS)/fault/no_core_reset.v,out_valid is x)
 
 # Sorter loop
 check-sorter-loop:
-	@$(call verdict,sorter_loop,$(call timing,sorter_loop,$(FINAL_DEF),$(PARASITICS),) \
+	@$(call verdict,sorter_loop,$(call timing,sorter_loop,$(FINAL_DEF),$(PARASITICS),) CHECK_LANES=$(LANES) \
 	    $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl)
 
 check-sorter-loop-fault:
 	@$(call refused,sorter_loop,$(call timing,fault/sorter_loop,$(FINAL_DEF),$(PARASITICS),tests/faults/sorter_loop_multicycle.sdc) \
-	    $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl,an SDC exception changes the loop paths)
+	    CHECK_LANES=$(LANES) $(VIEWER) -threads $(THREADS) scripts/signoff_sorter_loop.tcl,an SDC exception changes the loop paths)
 
 # SLVT share
 check-vt-share: $(NETLIST)
@@ -390,12 +397,12 @@ check-vt-share-fault: $(NETLIST)
 
 # Utilization
 check-utilization:
-	@$(call verdict,utilization,env CHECK_SWAP_DEF=$(SWAP_DEF) CHECK_DEF=$(FINAL_DEF) \
+	@$(call verdict,utilization,env CHECK_SWAP_DEF=$(SWAP_DEF) CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=$(SETTINGS) \
 	    $(VIEWER) scripts/signoff_utilization.tcl)
 
 # The floorplan before the scan swap stands for an outline sized without scan.
 check-utilization-fault:
-	@$(call refused,utilization,env CHECK_SWAP_DEF=$(PLAIN_DEF) CHECK_DEF=$(FINAL_DEF) \
+	@$(call refused,utilization,env CHECK_SWAP_DEF=$(PLAIN_DEF) CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=$(SETTINGS) \
 	    $(VIEWER) scripts/signoff_utilization.tcl,CHECK utilization FAIL start)
 
 # Clock insertion delay and skew
@@ -411,11 +418,11 @@ check-clock-tree-fault:
 # Clock tree slew
 check-clock-slew:
 	@$(call verdict,clock_slew,$(call timing,clock_slew,$(FINAL_DEF),$(PARASITICS),) \
-	    scripts/signoff_clock_slew.sh)
+	    CHECK_THREADS=$(THREADS) scripts/signoff_clock_slew.sh)
 
 check-clock-slew-fault:
 	@$(call refused,clock_slew,$(call timing,fault/clock_slew,$(FINAL_DEF),$(PARASITICS),tests/faults/clock_slew_limit.sdc) \
-	    scripts/signoff_clock_slew.sh,CHECK clock_slew FAIL)
+	    CHECK_THREADS=$(THREADS) scripts/signoff_clock_slew.sh,CHECK clock_slew FAIL)
 
 # ============================================================================
 # Hand-off checks

@@ -3,9 +3,18 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// The check gives the netlist's top and chain count as MDET_TOP and
+// MDET_CHAINS; without them the bench takes mdet with four chains.
+`ifndef MDET_TOP
+`define MDET_TOP mdet
+`endif
+`ifndef MDET_CHAINS
+`define MDET_CHAINS 4
+`endif
+
 module scan_shift_tb;
 
-  localparam CHAINS = 4;
+  localparam CHAINS = `MDET_CHAINS;
 
   logic         clk;
   logic         hclk;
@@ -13,8 +22,8 @@ module scan_shift_tb;
   logic         hresetn;
   logic         scan_en;
   logic         test_mode;
-  logic [3:0]   scan_in;
-  wire  [3:0]   scan_out;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
 
   wire          in_ready;
   wire  [159:0] out_data;
@@ -23,7 +32,7 @@ module scan_shift_tb;
   wire          ahb_hresp;
   wire  [31:0]  ahb_hrdata;
 
-  mdet dut (
+  `MDET_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_data       (128'd0),
@@ -70,7 +79,6 @@ module scan_shift_tb;
   bit    invert [CHAINS];
   int    longest;
   int    cycles;
-  bit    sent   [CHAINS][$];
   int    checked[CHAINS];
   int    errors [CHAINS];
   int    seed;
@@ -97,7 +105,11 @@ module scan_shift_tb;
   // Scan input n is driven after clock edge n - 1 and taken at edge n; after
   // edge n the output of a chain of length L shows input n - L + 1, inverted
   // once for every inverting stage.
+  // The inputs of every cycle are kept as one word in a single queue. The
+  // simulator (Verilator 5.046) mixes up an unpacked array of queues whose
+  // size is not a power of two, which failed correct chains at six chains.
   initial begin
+    bit [CHAINS-1:0] sent [$];
     bit bits [CHAINS];
     bit expected;
     int dummy;
@@ -109,20 +121,20 @@ module scan_shift_tb;
     hresetn   = 1;
     scan_en   = 1;
     test_mode = 1;
-    scan_in   = 4'd0;
+    scan_in   = '0;
     @(negedge clk);
 
     for (int n = 1; n <= cycles; n++) begin
       for (int k = 0; k < CHAINS; k++) begin
         bits[k]    = 1'($urandom);
         scan_in[k] = bits[k];
-        sent[k].push_back(bits[k]);
       end
+      sent.push_back(scan_in);
       @(negedge clk);
 
       for (int k = 0; k < CHAINS; k++) begin
         if (n >= length[k]) begin
-          expected = sent[k][n - length[k]] ^ invert[k];
+          expected = sent[n - length[k]][k] ^ invert[k];
           checked[k]++;
           if (scan_out[k] !== expected) begin
             if (errors[k] < 5)

@@ -3,6 +3,16 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
+// With the level's define MDET3 the bench takes mdet3 and its six scan
+// chains, else mdet with four.
+`ifdef MDET3
+`define MDET_TOP    mdet3
+`define MDET_CHAINS 6
+`else
+`define MDET_TOP    mdet
+`define MDET_CHAINS 4
+`endif
+
 module reset_xprop_tb;
 
   localparam real CLK_PERIOD  = 1.01725;
@@ -29,7 +39,7 @@ module reset_xprop_tb;
   logic         ahb_hready;
   logic         scan_en;
   logic         test_mode;
-  logic [3:0]   scan_in;
+  logic [`MDET_CHAINS-1:0] scan_in;
 
   wire          in_ready;
   wire  [159:0] out_data;
@@ -37,9 +47,9 @@ module reset_xprop_tb;
   wire          ahb_hreadyout;
   wire          ahb_hresp;
   wire  [31:0]  ahb_hrdata;
-  wire  [3:0]   scan_out;
+  wire  [`MDET_CHAINS-1:0] scan_out;
 
-  mdet dut (
+  `MDET_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_data       (in_data),
