@@ -23,15 +23,22 @@ step() {
     fi
 }
 
-# function checks from the sources
-step function  signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+# Function checks from the sources, at both levels
+step function        signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step function-mdet3  signoff run signoff/mdet3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-mdet3
 
-# flow through global placement, with its own checks
-step place            make place
-step equivalence      make equivalence
-step signoff-early    make signoff-early
-step check-floorplan  make check-floorplan
-step floorplan-fault  make check-floorplan-fault
+# Flow through global placement, with its own checks, at both levels
+for level in mdet mdet3; do
+    step place-$level            make place BLOCK=$level
+    step equivalence-$level      make equivalence BLOCK=$level
+    step signoff-early-$level    make signoff-early BLOCK=$level
+    step check-floorplan-$level  make check-floorplan BLOCK=$level
+    step floorplan-fault-$level  make check-floorplan-fault BLOCK=$level
+done
+
+# Release 1.0's views rebuilt against their checksums
+step release-views        make check-release-views
+step release-views-fault  make check-release-views-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
