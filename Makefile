@@ -227,7 +227,7 @@ SIGNOFF_OUT   ?= build/signoff/$(BLOCK)
 
 signoff:
 	$(MAKE) gds handoff pictures
-	@signoff run signoff/$(BLOCK).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
+	@signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks PARASITICS=$(SIGNOFF_OUT)/parasitics; own=$$?; \
 	test $$status -eq 0 && test $$own -eq 0
 

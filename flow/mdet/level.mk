@@ -9,3 +9,6 @@ DEFINES :=
 DESIGN  := design.json
 SDC     := constraints/mdet_func.sdc constraints/mdet_shift.sdc constraints/mdet_shared.sdc
 SETTINGS_BASE :=
+
+# Sign-off jobs side by side
+SIGNOFF_JOBS := 4

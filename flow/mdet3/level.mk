@@ -11,3 +11,7 @@ SDC     := constraints/mdet3_func.sdc constraints/mdet3_shift.sdc constraints/md
 
 # Settings that mdet3 starts from
 SETTINGS_BASE := flow/mdet/settings.tcl
+
+# Sign-off jobs side by side: at three the run took up to 37 GB of the build
+# machine's 47 GB, so no more are started.
+SIGNOFF_JOBS := 3
