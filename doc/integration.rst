@@ -239,11 +239,20 @@ delivered. Power leaves out glitches.
 ==============================
 
 ``mdet3`` is the same detector with three lanes and six 64x256 SRAMs,
-released separately from ``mdet`` and named ``mdet3`` in every view. Its
-ports, formats, registers, clocks and budgets are those of ``mdet``, except
-for the scan ports. Its first full pass is routed; its hand-off views are
-not yet built, and the figures below are those of its layout (runs
-``mdet3-route`` and ``signoff-mdet3-1``).
+released separately from ``mdet``. Its ports, formats, registers, clocks
+and budgets are those of ``mdet``, except for the scan ports. Its first full
+pass is routed, and ``make handoff BLOCK=mdet3`` builds the views of
+section 1 into ``build/mdet3/handoff/``, each named ``mdet3`` (GDS top cell,
+LEF macro, Liberty cell, netlist module and the constraints' design). The
+abstract and constraint checks pass on them; the timing models are not yet
+checked against the layout. The figures below are those of its layout
+(runs ``mdet3-route`` and ``signoff-mdet3-1``).
+
+One instance accepts a vector every 32 ``clk`` cycles for batches of 6 to
+12 vectors, which is 30.72 M vectors/s at 983.04 MHz, so the three
+instances of one carrier accept 92.2 M vectors/s (run ``bench-mdet3``). Its
+power at TT on the workload is 84.5 mW and its static drop 1.38% on VDD and
+1.22% on VSS (run ``signoff-mdet3-1``).
 
 10.1 Outline and pins
 ---------------------

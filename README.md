@@ -95,21 +95,53 @@ buffer select of `mdet_llr` (commit 147d98c), answers review finding RV-01.
 Release 1.0 is commit 93084fe, built and signed off by `make release`
 (run `release-2`).
 
+## Three-lane derivative mdet3
+
+`mdet3` is the same RTL at three lanes and six 64x256 SRAMs, to be
+released as 1.1. Release 1.0 stays as it is: the define `MDET3` selects
+the top's declaration `mdet3` (three lanes, six scan chains), and without
+it `mdet`'s netlist is unchanged byte for byte. `make check-release-views`
+rebuilds `mdet`'s views and compares each with the checksums of
+`runs/release.rst`.
+
+`mdet3` has had its first full pass: synthesis, the outline derived at 53%
+and frozen, placement, clock tree, routing, GDS and a whole sign-off
+(`runs/mdet3_first_pass.rst`, plan section 10, design review section 5).
+
+| Figure | Result | Run |
+|---|---|---|
+| Outline | core 202.770 x 304.290 um, die 207.090 x 308.610 um (63,910.0 um2), 52.99% after the scan swap | `mdet3-place` |
+| Cells | 133,814 at synthesis, 133,550 by sign-off's size check (limit 150,000) | `mdet3-synth`, `signoff-mdet3-1` |
+| Vector interval | 32.00 cycles, 30.72 M vectors/s; 108, 34, 32 and 32 cycles for batches of 1, 4, 6 and 12 | `bench-mdet3` |
+| Placed setup, SS, ideal clocks | +43.8 ps | `mdet3-place` |
+| Setup, SS, routed | +47.4 ps (func), +4,737.9 ps (shift) | `signoff-mdet3-1` |
+| Hold, SS and FF, routed | +23.5 ps, +8.4 ps | `signoff-mdet3-1` |
+| Static IR drop | VDD 1.38%, VSS 1.22% | `signoff-mdet3-1` |
+| Power, TT, workload | 84.5 mW | `signoff-mdet3-1` |
+| Mutants | 29 of 30 and 20 of 20 | `mutants-mdet3` |
+| Scan chains | five of 7,392 flops on `clk`, one of 166 on `hclk` | `mdet3-route` |
+
+Open for `mdet3`: the die area is not yet locked, no hand-off views are
+built, and mutant 9 (an inverted clock at an enumerator residual gate)
+survives because it changes no output.
+
 ## Using the repository
 
 The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage`,
-the flow through placement, the equivalence proof of the placed netlist
-against the RTL, `signoff run --early` on the placed DEF and the floorplan
-check (`scripts/ci.sh`). `make signoff` rebuilds every stage from a clean
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the flow through placement of each, the equivalence proof of each
+placed netlist against the RTL, `signoff run --early` on each placed DEF,
+the floorplan check with its faults, and `make check-release-views`
+(`scripts/ci.sh`). Every target takes the level as `BLOCK=mdet` (the
+default) or `BLOCK=mdet3`. `make signoff` rebuilds every stage from a clean
 checkout and runs the whole sign-off with the project's own checks.
 `make release` does the same with the release bars, then checks the
 hand-off views (`make check-model`, `check-final`, `check-sdc` and their
 faults) and lists their checksums. `make handoff` builds the views alone
-into `build/mdet/handoff/`, `make pictures` draws the layout pictures and
+into `build/BLOCK/handoff/`, `make pictures` draws the layout pictures and
 `make clock-spread` reports the clock arrival spread of the final layout.
 
 The project needs the `signoff` command, which is the sign-off of record;
