@@ -41,7 +41,8 @@ long wire and the counter's carry chain:
 
 The long spans of the derivative (section 10.4 of the plan) all met with
 52 ps or more at placement and after routing, so no register stage was
-added. Freezing the outline at the derived core rebuilt every stage to a
+added. The same span reports were run on release 1.0's routed layout (run
+``mdet-spans``, no stage rebuilt) for comparison. Freezing the outline at the derived core rebuilt every stage to a
 byte-identical final DEF.
 
 2 Run signoff-mdet3-1

@@ -99,3 +99,26 @@ View, no date       sha256
 ``make check-release-views`` rebuilds the views of ``mdet`` as far as its
 stages' inputs have changed and compares each with these tables
 (``scripts/check_release_views.py``).
+
+3 Run release-views-1: release 1.0 rebuilt after the derivative
+================================================================
+
+The derivative ``mdet3`` changed shared files: the top's declaration (now
+selected by the define ``MDET3``), the synthesis and equivalence scripts of
+the tool layer, the make settings, the sign-off configuration (split into
+``mdet.toml`` and the shared ``mdet_common.toml``), the stage reports and
+the own checks. CI's step ``release-views`` on a clean checkout of commit
+ca0da6c rebuilt ``mdet`` from synthesis to its views and compared them with
+the tables above:
+
+::
+
+    PASS mdet.gds           8d91b45d3f5258a644882760c5a6e9164a34cb600592a9b44fb5ad5147a4ca6d
+    PASS mdet.lef           168b4fd7995ed606a6f2b564fd7c657498911ad5e8a1dd797d0dbb3ab0994a65
+    PASS mdet.v             e4cfc1e223db936cfed6bf4e2ecc164c5b1fd4c1bebd0ab9cec79b2d467f83a2
+    PASS mdet_rcmax.spef    6c553949b81be11dfd27533628e1b420c60d9043e962f21b307b1a34990f1403 (without *DATE)
+    CHECK release_views PASS 9 views equal the release record
+
+Every view of release 1.0 is unchanged, so its layout and its sign-off
+stand. The fault step of the same CI run refused a copy of the views with
+one changed line in the abstract.

@@ -36,3 +36,9 @@ bench-mdet3,2026-12-25,3,bench mutants coverage (mutants fail),,,,,,,,,bench_mde
 mutants-mdet3,2026-12-25,3,mutants coverage (survivor 9 unreachable),,,,,,,,,mutant_mdet3.rst
 mutants-mdet,2026-12-25,2,mutants coverage,,,,,,,,,mutant_mdet3.rst
 icg-inversion,2026-12-25,3,clock gate inversions by hand,,,,,,,,,mutant_mdet3.rst
+mdet3-synth,2026-12-25,3,synthesis,133814,37130,29755,,,,,,mdet3_first_pass.rst
+mdet3-place,2026-12-25,3,placement (ideal clocks),141518,37130,24180,43.8,0.0,-9.4,,,mdet3_first_pass.rst
+mdet3-route,2026-12-25,3,routing and GDS,149006,37130,25066,41.9,0.0,8.4,0,0,mdet3_first_pass.rst
+mdet-spans,2026-12-25,2,stage reports with long spans on the release layout,101475,25620,17302,52.7,0.0,8.3,0,,mdet3_first_pass.rst
+signoff-mdet3-1,2026-12-25,3,whole sign-off (fail: mutants record),149006,37130,25066,47.4,0.0,8.4,0,0,mdet3_first_pass.rst
+release-views-1,2026-12-25,2,release 1.0 views rebuilt (clean checkout ca0da6c),101475,25620,17302,,,,,,release.rst
