@@ -246,13 +246,16 @@ section 1 into ``build/mdet3/handoff/``, each named ``mdet3`` (GDS top cell,
 LEF macro, Liberty cell, netlist module and the constraints' design). The
 abstract and constraint checks pass on them; the timing models are not yet
 checked against the layout. The figures below are those of its layout
-(runs ``mdet3-route`` and ``signoff-mdet3-1``).
+(runs ``mdet3-route`` and ``signoff-mdet3-2``).
 
 One instance accepts a vector every 32 ``clk`` cycles for batches of 6 to
 12 vectors, which is 30.72 M vectors/s at 983.04 MHz, so the three
 instances of one carrier accept 92.2 M vectors/s (run ``bench-mdet3``). Its
 power at TT on the workload is 84.5 mW and its static drop 1.38% on VDD and
-1.22% on VSS (run ``signoff-mdet3-1``).
+1.22% on VSS (run ``signoff-mdet3-2``). The ``clk`` tree reaches the clock
+pins between 224.1 and 331.7 ps at SS, 167.1 and 250.2 ps at TT and 135.3
+and 204.5 ps at FF, SRAMs and clock gates included (own clock tree check
+of the same run).
 
 10.1 Outline and pins
 ---------------------

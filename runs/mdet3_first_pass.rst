@@ -49,7 +49,7 @@ byte-identical final DEF.
 =====================
 
 The first whole sign-off (``signoff run signoff/mdet3.toml -j 3``, 84
-minutes) read the routed layout above. It passed 27 checks and failed two:
+minutes, commit e4d05b9) read the routed layout above. It passed 27 checks and failed two:
 
 ::
 
@@ -84,3 +84,63 @@ each level, selected by the define ``MDET3``, with both netlists unchanged
 byte for byte; the mutants check then caught 29 of 30 and 20 of 20 at
 ``mdet3`` (record ``mutant_mdet3.rst``). The record check needs a row for
 the level, which only a run with ``--record`` writes.
+
+3 Run signoff-mdet3-2
+=====================
+
+The second whole sign-off (``signoff run signoff/mdet3.toml -j 3
+--record``, 80 minutes, commit d4d44a9) read the same layout, with the top's declarations
+written out; synthesis gave the same netlist byte for byte, so no stage was
+rebuilt. It passed:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 9 (all): ... inverted at pin CLK of
+                  g_lane[2].u_lane.u_enum.g_set[0].g_entry[4].u_residual_icg.u_cell
+    PASS  goals        4 of 4 items passed
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mdet3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of ``signoff-mdet3-1`` (section 2), and its 23 main
+figures are now the level's rows of ``runs/signoff.csv``. The goals give
+32 cycles a vector at three lanes, 96 cycles times lanes and 30.72 M
+vectors/s.
+
+4 Own checks
+============
+
+``make own-checks BLOCK=mdet3`` on the final layout with the parasitics of
+``signoff-mdet3-2`` (27 minutes) passed every check:
+
+::
+
+    CHECK scan_shift PASS chains 7392/7392/7392/7392/7392/166 of 37126 scan flops shift through
+    CHECK reset_xprop PASS 3 of 3 reset runs leave no control output unknown
+    CHECK reset_xprop_netlist PASS 3 of 3 reset runs leave no control output unknown
+    CHECK sorter_loop PASS setup SS/hold SS/hold FF slack in ps: lane 0 144.9/60.6/24.9,
+          lane 1 144.6/60.7/25.2, lane 2 150.2/57.7/23.3
+    CHECK vt_share PASS SLVT 5.05 % of 149006 standard cells (limit 25 %)
+    CHECK utilization PASS start 52.99 % after the scan swap (target 53 %, within 1 point),
+          55.76 % in mdet3.def
+    CHECK clock_tree PASS insertion min-max/setup skew/hold skew in ps: clk SS 224.1-331.7/193.0/-134.7,
+          ... hclk FF 49.3-64.3/83.8/-30.4
+    CHECK clock_slew PASS; func PASS worst/limit in ps: clk SS 59.4/none, clk TT 54.0/none, ...
+    OWN CHECKS PASS
+
+The sorter loops are timed with no exception. The clock tree check's range
+covers every clock pin, SRAMs and clock gates included, as for ``mdet``.
+
+5 Not run and open
+==================
+
+- The die area is not yet a locked goal; the outline above is frozen in the
+  flow settings.
+- The hand-off views were built and named ``mdet3``, and the abstract and
+  constraint checks pass on them, but the timing models were not compared
+  with the layout (``make check-model``).
+- Sign-off's drc checked 131 of the die's 651 windows in each run, with no
+  judged marker; no further seeds were drawn.
+- Mutant 9 survives and cannot be caught by any bench (record
+  ``mutant_mdet3.rst``).

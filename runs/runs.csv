@@ -42,3 +42,4 @@ mdet3-route,2026-12-25,3,routing and GDS,149006,37130,25066,41.9,0.0,8.4,0,0,mde
 mdet-spans,2026-12-25,2,stage reports with long spans on the release layout,101475,25620,17302,52.7,0.0,8.3,0,,mdet3_first_pass.rst
 signoff-mdet3-1,2026-12-25,3,whole sign-off (fail: mutants record),149006,37130,25066,47.4,0.0,8.4,0,0,mdet3_first_pass.rst
 release-views-1,2026-12-25,2,release 1.0 views rebuilt (clean checkout ca0da6c),101475,25620,17302,,,,,,release.rst
+signoff-mdet3-2,2026-12-25,3,whole sign-off with --record (pass) and own checks (pass),149006,37130,25066,47.4,0.0,8.4,0,0,mdet3_first_pass.rst

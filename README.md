@@ -105,20 +105,23 @@ rebuilds `mdet`'s views and compares each with the checksums of
 `runs/release.rst`.
 
 `mdet3` has had its first full pass: synthesis, the outline derived at 53%
-and frozen, placement, clock tree, routing, GDS and a whole sign-off
+and frozen, placement, clock tree, routing, GDS and a whole sign-off, which
+gave `SIGNOFF PASS mdet3: 28 passed` (run `signoff-mdet3-2`, commit
+d4d44a9), and the project's own checks, which all pass
 (`runs/mdet3_first_pass.rst`, plan section 10, design review section 5).
 
 | Figure | Result | Run |
 |---|---|---|
 | Outline | core 202.770 x 304.290 um, die 207.090 x 308.610 um (63,910.0 um2), 52.99% after the scan swap | `mdet3-place` |
-| Cells | 133,814 at synthesis, 133,550 by sign-off's size check (limit 150,000) | `mdet3-synth`, `signoff-mdet3-1` |
+| Cells | 133,814 at synthesis, 133,550 by sign-off's size check (limit 150,000) | `mdet3-synth`, `signoff-mdet3-2` |
 | Vector interval | 32.00 cycles, 30.72 M vectors/s; 108, 34, 32 and 32 cycles for batches of 1, 4, 6 and 12 | `bench-mdet3` |
 | Placed setup, SS, ideal clocks | +43.8 ps | `mdet3-place` |
-| Setup, SS, routed | +47.4 ps (func), +4,737.9 ps (shift) | `signoff-mdet3-1` |
-| Hold, SS and FF, routed | +23.5 ps, +8.4 ps | `signoff-mdet3-1` |
-| Static IR drop | VDD 1.38%, VSS 1.22% | `signoff-mdet3-1` |
-| Power, TT, workload | 84.5 mW | `signoff-mdet3-1` |
-| Mutants | 29 of 30 and 20 of 20 | `mutants-mdet3` |
+| Setup, SS, routed | +47.4 ps (func), +4,737.9 ps (shift) | `signoff-mdet3-2` |
+| Hold, SS and FF, routed | +23.5 ps, +8.4 ps | `signoff-mdet3-2` |
+| Static IR drop | VDD 1.38%, VSS 1.22% | `signoff-mdet3-2` |
+| Power, TT, workload | 84.5 mW | `signoff-mdet3-2` |
+| Mutants | 29 of 30 and 20 of 20 | `signoff-mdet3-2` |
+| Sorter loop, routed, no exception | setup SS +144.9, +144.6, +150.2 ps; hold FF +24.9, +25.2, +23.3 ps (lanes 0 to 2) | `signoff-mdet3-2` (own check) |
 | Scan chains | five of 7,392 flops on `clk`, one of 166 on `hclk` | `mdet3-route` |
 
 Open for `mdet3`: the die area is not yet locked, no hand-off views are
