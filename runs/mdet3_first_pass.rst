@@ -129,6 +129,13 @@ vectors/s.
     CHECK clock_slew PASS; func PASS worst/limit in ps: clk SS 59.4/none, clk TT 54.0/none, ...
     OWN CHECKS PASS
 
+``make own-checks-faults BLOCK=mdet3`` (31 minutes) saw every check refuse
+its fault at ``mdet3``: a scan flop off its chain, a clock gate's test
+enable tied low, an unreset ``out_valid`` in the RTL and a core reset tied
+off in the netlist, a multicycle exception on the sorter loop, SLVT cells
+past the limit, an outline sized without scan, a layout without a clock
+tree and a clock slew limit that the tree breaks.
+
 The sorter loops are timed with no exception. The clock tree check's range
 covers every clock pin, SRAMs and clock gates included, as for ``mdet``.
 

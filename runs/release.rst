@@ -122,3 +122,22 @@ the tables above:
 Every view of release 1.0 is unchanged, so its layout and its sign-off
 stand. The fault step of the same CI run refused a copy of the views with
 one changed line in the abstract.
+
+4 Run signoff-8: release 1.0 signed off again
+==============================================
+
+Because shared files changed, ``make signoff THREADS=4`` was run again on
+``mdet`` at commit ad671f5 (50 minutes). No stage was rebuilt, since every
+stage's inputs kept their content. It gave ``SIGNOFF PASS mdet: 29 passed``,
+with the record check holding all 25 items within 2% of
+``runs/signoff.csv``, and ``OWN CHECKS PASS``:
+
+::
+
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS mdet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK scan_shift PASS chains 8484/8485/8485/166 of 25620 scan flops shift through
+    CHECK sorter_loop PASS setup SS/hold SS/hold FF slack in ps: lane 0 119.1/57.4/23.1, lane 1 94.1/61.0/24.7
+    OWN CHECKS PASS
+
+Setup is +56.7 ps and hold +6.6 ps at FF, as in ``signoff-7``.

@@ -43,3 +43,5 @@ mdet-spans,2026-12-25,2,stage reports with long spans on the release layout,1014
 signoff-mdet3-1,2026-12-25,3,whole sign-off (fail: mutants record),149006,37130,25066,47.4,0.0,8.4,0,0,mdet3_first_pass.rst
 release-views-1,2026-12-25,2,release 1.0 views rebuilt (clean checkout ca0da6c),101475,25620,17302,,,,,,release.rst
 signoff-mdet3-2,2026-12-25,3,whole sign-off with --record (pass) and own checks (pass),149006,37130,25066,47.4,0.0,8.4,0,0,mdet3_first_pass.rst
+own-faults-mdet3,2026-12-25,3,own check faults (all refused),149006,37130,25066,,,,,,mdet3_first_pass.rst
+signoff-8,2026-12-25,2,make signoff after the derivative (pass),101475,25620,17302,56.7,0.0,6.6,0,0,release.rst
