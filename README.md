@@ -102,7 +102,10 @@ released as 1.1. Release 1.0 stays as it is: the define `MDET3` selects
 the top's declaration `mdet3` (three lanes, six scan chains), and without
 it `mdet`'s netlist is unchanged byte for byte. `make check-release-views`
 rebuilds `mdet`'s views and compares each with the checksums of
-`runs/release.rst`.
+`runs/release.rst`; from a clean checkout after the derivative's changes
+all nine matched (run `release-views-1`), and `make signoff` of `mdet` gave
+`SIGNOFF PASS mdet: 29 passed` with its record and own checks (run
+`signoff-8`).
 
 `mdet3` has had its first full pass: synthesis, the outline derived at 53%
 and frozen, placement, clock tree, routing, GDS and a whole sign-off, which
