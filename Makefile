@@ -20,7 +20,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
         check-final equivalence-final signoff-early cts route gds handoff pictures signoff release \
-        check-release-views check-release-views-fault clean FORCE
+        check-release-views check-release-views-fault check-residual check-residual-fault unit clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -215,6 +215,28 @@ signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_place.def --out build/signoff/early-$(BLOCK)
 
 ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
+
+# Residual property: a parent set is never popped in a cycle that writes its
+# residual (tests/unit/enum_residual_check.sv, bound to every enumerator),
+# over every run of the level's top bench. The fault is a lane that pops the
+# set it loads, which the property must refuse.
+RESIDUAL := $(BUILD)/residual
+
+check-residual:
+	@scripts/check_residual.sh $(DESIGN) $(RESIDUAL)
+
+check-residual-fault:
+	@rm -rf $(RESIDUAL)/fault && mkdir -p $(RESIDUAL)/fault
+	@cp -r rtl $(RESIDUAL)/fault/rtl
+	@patch -s -p1 -d $(RESIDUAL)/fault < tests/faults/residual_read_in_write.patch
+	@! scripts/check_residual.sh $(DESIGN) $(RESIDUAL)/fault/work $(RESIDUAL)/fault/rtl > $(RESIDUAL)/fault.log 2>&1
+	@grep -q '^RESIDUAL CHECK FAIL .* popped at level [1-7] in a cycle that writes its residual' $(RESIDUAL)/fault/work/*.log
+	@echo "PASS residual check refuses a lane that pops the set it loads"
+
+# Unit benches of the lane and the enumerator, with the residual check's
+# own fault
+unit:
+	$(MAKE) -C tests/unit sorter enum enum-fault lane BUILD=$(abspath build/lane)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -13,30 +13,43 @@ RTL_LANE := $(ROOT)/rtl/mdet_lane.v $(ROOT)/rtl/mdet_sorter.v $(ROOT)/rtl/mdet_e
             $(ROOT)/rtl/mdet_resid.v $(ROOT)/rtl/mdet_sram.v \
             $(ROOT)/rtl/models/fakeram7_64x256.v $(ICG)
 
-.PHONY: unit sorter enum lane unpack ahb llr
+.PHONY: unit sorter enum enum-fault lane unpack ahb llr
 
-unit: sorter enum lane unpack ahb llr
+unit: sorter enum enum-fault lane unpack ahb llr
 
 sorter:
 	$(VERILATE) --top-module sorter_tb -Mdir $(BUILD)/sorter sorter_tb.sv $(ROOT)/rtl/mdet_sorter.v $(ICG)
 	$(BUILD)/sorter/Vsorter_tb | tee $(BUILD)/sorter.log
 	grep -q "^UNIT PASS" $(BUILD)/sorter.log
 
+# The residual check (enum_residual_check.sv) is bound to the enumerator
+# here and in the lane bench, where the lane's own bank rotation drives it.
+# enum-fault pops the set that a root writes in the same cycle, once, and
+# the check must refuse it.
 enum:
-	$(VERILATE) --top-module enum_tb -Mdir $(BUILD)/enum enum_tb.sv $(ROOT)/rtl/mdet_enum.v $(ICG)
+	$(VERILATE) --top-module enum_tb -Mdir $(BUILD)/enum enum_tb.sv enum_residual_check.sv $(ROOT)/rtl/mdet_enum.v $(ICG)
 	$(BUILD)/enum/Venum_tb | tee $(BUILD)/enum.log
 	grep -q "^UNIT PASS" $(BUILD)/enum.log
+	grep -q "^RESIDUAL CHECK PASS" $(BUILD)/enum.log
+
+enum-fault: enum
+	$(BUILD)/enum/Venum_tb +read_in_write > $(BUILD)/enum_fault.log
+	grep -q "^RESIDUAL CHECK FAIL .*set [12] popped at level 1 in a cycle that writes its residual" $(BUILD)/enum_fault.log
+	grep -q "^RESIDUAL CHECK FAIL .* 1 reads in a write cycle" $(BUILD)/enum_fault.log
+	@echo "PASS residual check refuses a pop in the write cycle of its set"
 
 # Random power-up state and unknowns, so that a register judged before its
 # valid bit shows. The second run resets the lane in mid-traffic.
 lane:
 	mkdir -p $(BUILD)/cases
 	python3 lane_cases.py $(BUILD)/cases $(SEED) $(BATCHES)
-	$(VERILATE) --x-initial unique --x-assign unique --top-module lane_tb -Mdir $(BUILD)/lane lane_tb.sv $(RTL_LANE)
+	$(VERILATE) --x-initial unique --x-assign unique --top-module lane_tb -Mdir $(BUILD)/lane lane_tb.sv enum_residual_check.sv $(RTL_LANE)
 	$(BUILD)/lane/Vlane_tb +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases +batches=$(BATCHES) | tee $(BUILD)/lane.log
 	grep -q "^UNIT PASS" $(BUILD)/lane.log
+	grep -q "^RESIDUAL CHECK PASS" $(BUILD)/lane.log
 	$(BUILD)/lane/Vlane_tb +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases +batches=$(BATCHES) +reset_at=2345 | tee $(BUILD)/lane_reset.log
 	grep -q "^UNIT PASS" $(BUILD)/lane_reset.log
+	grep -q "^RESIDUAL CHECK PASS" $(BUILD)/lane_reset.log
 
 # Shared units, each against its own hand-worked cases
 SHARED := $(ROOT)/rtl/mdet_sync.v $(ROOT)/rtl/mdet_rst_sync.v $(ROOT)/tb/models/AO22x1_ASAP7_75t_L.v

@@ -96,6 +96,10 @@ module enum_tb;
 
   int errors = 0;
   int trial_debug = 0;
+
+  // +read_in_write: a fault for the residual check, which pops the set
+  // that the root writes in the same cycle, once
+  bit read_in_write = $test$plusargs("read_in_write");
   int lists  = 0;
   int ties   = 0;
   int full   = 0;
@@ -242,9 +246,15 @@ module enum_tb;
       residual_valid = 2'b01 << side;
       residual_index = 8'd0;
       residual_data  = {2{18'(y6)}};
+      if (read_in_write && trial == TRIALS / 2) begin
+        pop_valid = 1'b1;
+        pop_set   = side ? 2'd2 : 2'd1;
+        pop_level = 3'd1;
+      end
       @(negedge clk);
       root_valid     = 1'b0;
       residual_valid = 2'd0;
+      pop_valid      = 1'b0;
       children(y7, r77, 0, mod);
       check_list(side ? 2 : 1, 0, mod, $sformatf("trial %0d root", trial));
 
