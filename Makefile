@@ -88,16 +88,20 @@ $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 
 REPORT := flow/report_timing.tcl
 
-$(BUILD)/reports/4_place_summary.rpt: $(BUILD)/4_place.odb $(REPORT)
+# Each report follows a stamp of its stage's database and scripts.
+$(BUILD)/reports/%.stamp: $(BUILD)/%.odb FORCE
+	@$(STAMP) $@ $(BUILD)/$*.odb $(REPORT) scripts/vt_share.tcl scripts/picture.tcl
+
+$(BUILD)/reports/4_place_summary.rpt: $(BUILD)/reports/4_place.stamp
 	$(call layout,$(BUILD),$(REPORT),$(BUILD)/4_place_report.log,STAGE=4_place)
 	@tclsh scripts/vt_share.tcl $(BUILD)/4_place.def > $(BUILD)/reports/4_place_vt_share.rpt \
 	    || { cat $(BUILD)/reports/4_place_vt_share.rpt; rm -f $@; exit 1; }
 	$(call picture,$(BUILD)/4_place.def,$(CURDIR)/$(BUILD)/4_place.png,0.1)
 
-$(BUILD)/reports/5_cts_summary.rpt: $(BUILD)/5_cts.odb $(REPORT)
+$(BUILD)/reports/5_cts_summary.rpt: $(BUILD)/reports/5_cts.stamp
 	$(call layout,$(BUILD),$(REPORT),$(BUILD)/5_cts_report.log,STAGE=5_cts)
 
-$(BUILD)/reports/6_route_summary.rpt: $(BUILD)/6_route.odb $(REPORT)
+$(BUILD)/reports/6_route_summary.rpt: $(BUILD)/reports/6_route.stamp
 	$(call layout,$(BUILD),$(REPORT),$(BUILD)/6_route_report.log,STAGE=6_route SPEF=$(BUILD)/6_route.spef)
 	@tclsh scripts/vt_share.tcl $(BUILD)/6_route.def > $(BUILD)/reports/6_route_vt_share.rpt \
 	    || { cat $(BUILD)/reports/6_route_vt_share.rpt; rm -f $@; exit 1; }
@@ -117,11 +121,16 @@ MACROS       := fakeram7_64x256
 VIEWS        := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_func.sdc $(BLOCK)_shift.sdc \
                 $(BLOCK)_SS.lib $(BLOCK)_FF.lib $(BLOCK)_rcmax.spef $(BLOCK)_rcmin.spef
 
-$(FINAL_DIR)/$(BLOCK).def: $(BUILD)/$(FINAL).odb
+# The final DEF and the GDS follow the content of the routed DEF and of the
+# stream script, not their dates, so that a new checkout streams nothing.
+$(BUILD)/gds.stamp: $(BUILD)/$(FINAL).odb FORCE
+	@$(STAMP) $@ $(BUILD)/$(FINAL).def flow/stream_gds.py
+
+$(FINAL_DIR)/$(BLOCK).def: $(BUILD)/gds.stamp
 	@mkdir -p $(FINAL_DIR)
 	cp $(BUILD)/$(FINAL).def $@
 
-$(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).def flow/stream_gds.py
+$(FINAL_DIR)/$(BLOCK).gds: $(FINAL_DIR)/$(BLOCK).def
 	$(call stream,$<,$@,$(KIT_LEFS),$(KIT_GDS),$(MACROS))
 
 # Date of the source for the views' headers: the last commit's, or the
@@ -155,13 +164,20 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.stamp
 # and are committed so that the README shows the current layout.
 IMAGES := doc/images
 
-$(IMAGES)/$(BLOCK)_layout.png: $(FINAL_DIR)/$(BLOCK).def scripts/picture.tcl
-	$(call picture,$<,$(CURDIR)/$@,0.21)
+# Each picture follows a stamp of its DEF and script, kept in the build.
+$(BUILD)/pictures/layout.stamp: $(FINAL_DIR)/$(BLOCK).def FORCE
+	@$(STAMP) $@ $(FINAL_DIR)/$(BLOCK).def scripts/picture.tcl
 
-$(IMAGES)/$(BLOCK)_placement.png: $(BUILD)/4_place.odb scripts/unit_picture.py
+$(BUILD)/pictures/placement.stamp: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_place.def scripts/unit_picture.py
+
+$(IMAGES)/$(BLOCK)_layout.png: $(BUILD)/pictures/layout.stamp
+	$(call picture,$(FINAL_DIR)/$(BLOCK).def,$(CURDIR)/$@,0.21)
+
+$(IMAGES)/$(BLOCK)_placement.png: $(BUILD)/pictures/placement.stamp
 	$(call unit_picture,$(BUILD)/4_place.def,$@,0.21,3.0,$(KIT_LEFS))
 
-$(IMAGES)/$(BLOCK)_placement_small.png: $(BUILD)/4_place.odb scripts/unit_picture.py
+$(IMAGES)/$(BLOCK)_placement_small.png: $(BUILD)/pictures/placement.stamp
 	$(call unit_picture,$(BUILD)/4_place.def,$@,0.45,5.0,$(KIT_LEFS))
 
 floorplan: $(BUILD)/1_floorplan.odb
