@@ -2,43 +2,69 @@
 # ============================================================================
 # ci.sh : continuous-integration steps and their tally
 # ============================================================================
+# Two groups run side by side: the function checks from the sources, and the
+# flow through global placement with release 1.0's views. Each step's log is
+# build/ci/NAME.log and its verdict build/ci/NAME.result.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
+rm -rf build/ci
 mkdir -p build/ci
 
 step() {
     local name="$1"
     shift
-    echo "=== $name"
+    local start=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name"
+        echo "PASS $name $((SECONDS - start)) s" > "build/ci/$name.result"
     else
-        failed=$((failed + 1))
-        echo "FAIL $name"
-        tail -40 "build/ci/$name.log"
+        echo "FAIL $name $((SECONDS - start)) s" > "build/ci/$name.result"
     fi
+    cat "build/ci/$name.result"
 }
 
-# Function checks from the sources, at both levels
-step function        signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-step function-mdet3  signoff run signoff/mdet3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-mdet3
+# Function checks from the sources, at both levels, the unit benches and
+# the residual property with its fault
+function_group() {
+    step function              signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+    step function-mdet3        signoff run signoff/mdet3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-mdet3
+    step unit                  make unit
+    step residual-mdet3        make check-residual BLOCK=mdet3
+    step residual-fault-mdet3  make check-residual-fault BLOCK=mdet3
+}
 
-# Flow through global placement, with its own checks, at both levels
-for level in mdet mdet3; do
-    step place-$level            make place BLOCK=$level
-    step equivalence-$level      make equivalence BLOCK=$level
-    step signoff-early-$level    make signoff-early BLOCK=$level
-    step check-floorplan-$level  make check-floorplan BLOCK=$level
-    step floorplan-fault-$level  make check-floorplan-fault BLOCK=$level
+# Flow through global placement, with its own checks, at both levels, and
+# release 1.0's views rebuilt against their checksums
+flow_group() {
+    for level in mdet mdet3; do
+        step place-$level            make place BLOCK=$level
+        step equivalence-$level      make equivalence BLOCK=$level
+        step signoff-early-$level    make signoff-early BLOCK=$level
+        step check-floorplan-$level  make check-floorplan BLOCK=$level
+        step floorplan-fault-$level  make check-floorplan-fault BLOCK=$level
+    done
+    step release-views        make check-release-views
+    step release-views-fault  make check-release-views-fault
+}
+
+function_group &
+function_pid=$!
+flow_group &
+flow_pid=$!
+wait $function_pid $flow_pid
+
+passed=0
+failed=0
+for result in build/ci/*.result; do
+    name=$(basename "$result" .result)
+    if grep -q '^PASS ' "$result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "=== $name"
+        tail -40 "build/ci/$name.log"
+    fi
 done
-
-# Release 1.0's views rebuilt against their checksums
-step release-views        make check-release-views
-step release-views-fault  make check-release-views-fault
-
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+expected=17
+echo "$passed passed, $failed failed, of $expected steps"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
