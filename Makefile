@@ -20,7 +20,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place ci-flow equivalence check-floorplan check-floorplan-fault \
         check-final equivalence-final signoff-early cts route gds handoff pictures signoff release \
-        check-release-views check-release-views-fault check-residual check-residual-fault unit clean FORCE
+        check-release-views check-release-views-fault check-residual check-residual-fault check-residual-proof check-residual-proof-fault unit clean FORCE
 
 .DELETE_ON_ERROR:
 
@@ -248,6 +248,28 @@ check-residual-fault:
 	@! scripts/check_residual.sh $(DESIGN) $(RESIDUAL)/fault/work $(RESIDUAL)/fault/rtl > $(RESIDUAL)/fault.log 2>&1
 	@grep -q '^RESIDUAL CHECK FAIL .* popped at level [1-7] in a cycle that writes its residual' $(RESIDUAL)/fault/work/*.log
 	@echo "PASS residual check refuses a lane that pops the set it loads"
+
+# The same property proved on one lane by k-induction (depth 3), with the
+# bank permutation as its helper invariant. The fault run drops the helper
+# and must find a read in a write cycle on the lane that pops the set it
+# loads.
+FORMAL := build/formal
+
+check-residual-proof:
+	@rm -rf $(FORMAL)/proof && mkdir -p $(FORMAL)
+	@cd tests/formal && sby -f -d $(abspath $(FORMAL))/proof lane_residual.sby proof > $(abspath $(FORMAL))/proof.log 2>&1 \
+	    || { tail -20 $(FORMAL)/proof.log; echo "FAIL residual proof"; exit 1; }
+	@grep -q 'successful proof by k-induction' $(FORMAL)/proof.log
+	@echo "PASS residual property and bank permutation proved on one lane by k-induction"
+
+check-residual-proof-fault:
+	@rm -rf $(FORMAL)/fault && mkdir -p $(FORMAL)/fault
+	@cp rtl/mdet_lane.v $(FORMAL)/fault/
+	@sed -n '/^---/,$$p' tests/faults/residual_read_in_write.patch | patch -s -p2 -d $(FORMAL)/fault
+	@! cmp -s rtl/mdet_lane.v $(FORMAL)/fault/mdet_lane.v
+	@cd tests/formal && ! sby -f -d $(abspath $(FORMAL))/fault/run lane_residual.sby fault > $(abspath $(FORMAL))/fault.log 2>&1
+	@grep -q 'failed assertion .*u_residual_property.residual_read_in_write' $(FORMAL)/fault.log
+	@echo "PASS residual proof refuses a lane that pops the set it loads"
 
 # Unit benches of the lane and the enumerator, with the residual check's
 # own fault
