@@ -24,13 +24,15 @@ step() {
 }
 
 # Function checks from the sources, at both levels, the unit benches and
-# the residual property with its fault
+# the residual property in simulation and by proof, with their faults
 function_group() {
     step function              signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
     step function-mdet3        signoff run signoff/mdet3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-mdet3
     step unit                  make unit
     step residual-mdet3        make check-residual BLOCK=mdet3
     step residual-fault-mdet3  make check-residual-fault BLOCK=mdet3
+    step residual-proof        make check-residual-proof
+    step residual-proof-fault  make check-residual-proof-fault
 }
 
 # Flow through global placement, with its own checks, at both levels, and
@@ -65,6 +67,6 @@ for result in build/ci/*.result; do
         tail -40 "build/ci/$name.log"
     fi
 done
-expected=17
+expected=19
 echo "$passed passed, $failed failed, of $expected steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
