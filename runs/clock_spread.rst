@@ -115,7 +115,56 @@ for. Every check still has margin, so the tree was not rebuilt: balancing
 the gated branches against the ungated ones could win back at most about
 10 ps on the worst setup path, at the price of a new layout.
 
-5 Not checked
+5 Three-lane layout
+===================
+
+At ``mdet3`` the own clock tree check reads clk at its clock pins between
+224.1 and 331.7 ps at SS, and a setup skew of 193.0 ps. ``make clock-spread
+BLOCK=mdet3`` was run on the final layout of run ``signoff-mdet3-2`` with
+that run's parasitics (run ``clock-spread-mdet3``, commit 508dfa0, 8
+threads, 4.5 minutes). Without derates the 36,962 register clock pins of clk
+lie within 48.7 ps at SS (267.2 to 315.9 ps, mean 291.4 ps) and 31.9 ps at
+FF (162.8 to 194.7 ps). The six SRAM clock pins stand at 247.5 to 271.9 ps
+nominal at SS, ahead of the registers by design, and the 224.1 ps of the
+own check is the earliest of them read with the early derate.
+
+The latest registers are the 456 of lane 1's sorter bank 1, at 314.3 to
+315.9 ps. Their gate stands east of lane 1's SRAM pair (155, 183 um), and
+the tree reaches it through two leaf buffers that each drive a long wire
+(68.6, 36.7 and 46.9 um from the trunk), at 238.6 ps. Below the gate the
+subtree has a BUFx16f root (31.7 ps) and BUFx8 leaves that take 43.8 ps,
+against 26 to 29 ps for the BUFx12f leaves of the earliest registers. The
+earliest are ungated registers of lane 2's enumerator and of the LLR
+generator on one branch at x = 44 um, at 267.2 to 270.2 ps.
+
+The table below gives the worst path of each check.
+
+===================== ======== ========== ============ ======== ============================================
+Check                 Slack    Timed skew Nominal skew CRPR     Path
+===================== ======== ========== ============ ======== ============================================
+Setup, SS             47.4 ps  -52.5 ps   -5.1 ps      12.0 ps  lane 1 ``u_enum.s5_zr[0]`` to
+                                                                ``u_enum.s6_cross[1][32]``
+Hold, SS              23.5 ps  +36.0 ps   -9.2 ps      24.1 ps  lane 2 slot ``r_diag[2]`` to
+                                                                ``u_resid.hold_dist[14]`` (scan input)
+Hold, FF              8.4 ps   +23.6 ps   +0.6 ps      22.9 ps  lane 2 slot ``r_diag[0]`` to
+                                                                ``r_diag[3]`` (scan input)
+===================== ======== ========== ============ ======== ============================================
+
+Over the 20 worst paths the nominal skew is against the check on 16
+setup paths, by at most 21.0 ps (a squared diagonal to ``s5_bias`` of lane
+2, at 57.1 ps of slack), and on 14 hold paths at SS by at most 11.3 ps and
+10 at FF by at most 9.5 ps. On the worst path of each check it costs
+5.1 ps of setup, nothing of hold at SS (the skew helps) and 0.6 ps of hold
+at FF. The rest of the timed skew is the 5% derate on the clock paths
+below their common point, as at ``mdet``.
+
+A tree with equal leaves below the gates could win back at most about
+5 ps on the worst setup path and nothing on the worst hold paths, while a
+change to the clock tree script would give both levels a new layout and
+``mdet`` new views. The tree script was therefore left as it is at both
+levels.
+
+6 Not checked
 =============
 
 The report covers the functional mode at SS and FF. TT, shift mode and the

@@ -156,16 +156,53 @@ Both levels pass the bars of 26 of 30 and 14 of 20. The uncovered line and
 branch at both levels is the ``default`` item of the ``step`` case in
 ``mdet_resid``, which no step from 0 to 23 reaches.
 
-6 Open items
+6 Residual property
+===================
+
+The argument of section 2 is now a property of the project: a parent set
+is never popped (a survivor below level 0, whose residual the first stage
+takes) in a cycle that writes a residual of the same set. It compares sets,
+not entries, which is the stronger statement. The design was not changed.
+
+The property is checked in three ways. The table below gives the runs
+(run ``residual-1``, commit bedb82f).
+
+=================================== ============================================== ==============================================
+Check                               Result                                         Fault, refused
+=================================== ============================================== ==============================================
+Enumerator unit bench               4,000 reads, 4,000 writes, none in the         a bench pop of the set that a root writes
+(``make unit``)                     same set and cycle                             in the same cycle, once
+Lane unit bench, both runs          90,697 and 91,452 reads, 76,923 and            (the same check module)
+                                    77,570 writes, none in the same set and
+                                    cycle
+Top bench, 12 runs                  ``mdet3``: 202,190 reads and 172,015           a lane that keeps popping the set it
+(``make check-residual``)           writes; ``mdet``: 195,510 and 166,281;         loads, caught in every lane
+                                    none in the same set and cycle
+Proof on one lane                   proved by k-induction at depth 3, with         the same lane without the helper
+(``make check-residual-proof``)     the bank permutation as helper                 invariant: counterexample at step 17
+                                    invariant, 5 s
+=================================== ============================================== ==============================================
+
+The simulation check (``tests/unit/enum_residual_check.sv``) is bound to
+every enumerator and counts reads and writes, so a run that exercises
+neither is reported as idle and not as a pass. Its write counts equal the
+scratch monitor's of section 3. The proof takes one lane with every input
+free after a reset in the first cycle, the SRAM read data free in every
+cycle and each gated clock as the clock itself. Its helper states that the
+popping bank and the two loading banks are three different sets, which the
+lane's swap at each turn end keeps. The property then follows, since a
+write reaches only a loading bank. The fault run leaves the helper out, so
+that the residual property itself must fail.
+
+7 Open items
 ============
 
-- Mutant 9 at ``mdet3`` survives and will survive any bench. The same holds
-  for an inverted clock at any residual, vector, R column or pop queue
-  clock gate, so a later draw may leave another such survivor.
-- The proof that sign-off runs on a survivor did not finish on the full
-  design. No formal proof of the invariant on ``pop_bank`` and
-  ``load_bank`` was written, and the argument above rests on the RTL and
-  on the 12 simulated runs.
-- The monitor and the scratch cell model live only in the scratch copy and
-  are not part of the bench. Nothing was simulated with ``scan_en`` high
-  and a gate inverted.
+- Mutant 9 at ``mdet3`` survives and will survive any bench, now with the
+  proof above as its cover. The same holds for an inverted clock at any
+  residual, vector, R column or pop queue clock gate, so a later draw may
+  leave another such survivor. The vector, R column and pop queue
+  registers have no property of their own.
+- The proof covers one lane with free inputs. It says nothing about
+  ``scan_en`` high, where every gate is open.
+- The scratch monitor of section 3 and its cell model are not part of the
+  bench; the check of section 6 covers the same counts.
