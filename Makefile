@@ -268,7 +268,7 @@ check-residual-proof-fault:
 	@sed -n '/^---/,$$p' tests/faults/residual_read_in_write.patch | patch -s -p2 -d $(FORMAL)/fault
 	@! cmp -s rtl/mdet_lane.v $(FORMAL)/fault/mdet_lane.v
 	@cd tests/formal && ! sby -f -d $(abspath $(FORMAL))/fault/run lane_residual.sby fault > $(abspath $(FORMAL))/fault.log 2>&1
-	@grep -q 'failed assertion .*u_residual_property.residual_read_in_write' $(FORMAL)/fault.log
+	@grep -q 'failed assertion .*u_residual_check.residual_read_in_write' $(FORMAL)/fault.log
 	@echo "PASS residual proof refuses a lane that pops the set it loads"
 
 # Unit benches of the lane and the enumerator, with the residual check's

@@ -59,35 +59,6 @@ module lane_residual_formal (
 
 endmodule
 
-// Residual property of the enumerator, as in the simulation check
-module enum_residual_property (
-  input       clk,
-  input       rst,
-  input       pop_valid,
-  input [1:0] pop_set,
-  input [2:0] pop_level,
-  input [3:0] load_set,
-  input [1:0] residual_valid
-);
-
-  wire written = (residual_valid[0] && load_set[1:0] == pop_set) || (residual_valid[1] && load_set[3:2] == pop_set);
-
-  always @(posedge clk)
-    if (!rst)
-      residual_read_in_write: assert (!(pop_valid && pop_level != 3'd0 && written));
-
-endmodule
-
-bind mdet_enum enum_residual_property u_residual_property (
-  .clk            (clk),
-  .rst            (rst),
-  .pop_valid      (pop_valid),
-  .pop_set        (pop_set),
-  .pop_level      (pop_level),
-  .load_set       (load_set),
-  .residual_valid (residual_valid)
-);
-
 // The lane's popping bank and its two loading banks are three different
 // sets. This makes the residual property inductive; the fault run leaves it
 // out, so that the residual property itself must fail.

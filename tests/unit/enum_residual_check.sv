@@ -10,7 +10,7 @@
 // The set is compared, not the entry: it is the stronger statement, and it
 // is what the lane's bank rotation gives. Reads and writes are counted, and
 // the report line gives the counts, so that a bench that never exercises
-// either is seen.
+// either is seen. Under FORMAL the same property is an assertion.
 module enum_residual_check (
   input       clk,
   input       rst,
@@ -21,22 +21,26 @@ module enum_residual_check (
   input [1:0] residual_valid
 );
 
+  // a write to set s goes through half a (load_set[1:0]) or half b
+  // (load_set[3:2]), each with its own valid bit
+  wire popped_set_written = (residual_valid[0] && load_set[1:0] == pop_set)
+                          | (residual_valid[1] && load_set[3:2] == pop_set);
+
+`ifdef FORMAL
+  always @(posedge clk)
+    if (!rst)
+      residual_read_in_write: assert (!(pop_valid && pop_level != 3'd0 && popped_set_written));
+`else
   longint reads      = 0;
   longint writes     = 0;
   longint violations = 0;
-
-  // a write to set s goes through half a (load_set[1:0]) or half b
-  // (load_set[3:2]), each with its own valid bit
-  function automatic bit written(input [1:0] s);
-    return (residual_valid[0] && load_set[1:0] == s) || (residual_valid[1] && load_set[3:2] == s);
-  endfunction
 
   always @(posedge clk) begin
     if (!rst) begin
       writes += residual_valid[0] + residual_valid[1];
       if (pop_valid && pop_level != 3'd0) begin
         reads++;
-        if (written(pop_set)) begin
+        if (popped_set_written) begin
           violations++;
           if (violations <= 5)
             $display("RESIDUAL CHECK FAIL %m: set %0d popped at level %0d in a cycle that writes its residual (load sets %0d/%0d, valid %b) at %0t",
@@ -51,6 +55,7 @@ module enum_residual_check (
   final
     $display("RESIDUAL CHECK %s %m: %0d reads, %0d residual writes, %0d reads in a write cycle",
              violations != 0 ? "FAIL" : reads > 0 && writes > 0 ? "PASS" : "IDLE", reads, writes, violations);
+`endif
 
 endmodule
 
