@@ -324,7 +324,9 @@ within the specification's size check of 150,000 cells.
 
 The outline is derived by the floorplan script of ``mdet`` at the same 53%
 starting utilization and 1.5:1 aspect from ``mdet3``'s netlist, and is frozen
-at this size (run ``mdet3-route``):
+at this size (run ``mdet3-route``). The die area stands among the level's
+locked limits as a goal of 63,860 to 63,960 um2, which sign-off's goals
+check holds it to:
 
 =============================== ==================
 Quantity                        Value

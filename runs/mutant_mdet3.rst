@@ -165,7 +165,9 @@ takes) in a cycle that writes a residual of the same set. It compares sets,
 not entries, which is the stronger statement. The design was not changed.
 
 The property is checked in three ways. The table below gives the runs
-(run ``residual-1``, commit bedb82f).
+(run ``residual-1``, commits be2ff19 to 1404d6f, the last of which
+moved the assertion into the simulation check's module with the same
+results).
 
 =================================== ============================================== ==============================================
 Check                               Result                                         Fault, refused

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release.rst : release runs of the mdet macro
+.. release.rst : release runs of the mdet and mdet3 macros
 .. ===========================================================================
 
 ==========================
@@ -141,3 +141,81 @@ with the record check holding all 25 items within 2% of
     OWN CHECKS PASS
 
 Setup is +56.7 ps and hold +6.6 ps at FF, as in ``signoff-7``.
+
+5 Run release-1.1: release 1.1
+==============================
+
+Release 1.1 is ``mdet3``, the three-lane macro. A fresh clone of commit
+6a75cd0, with an empty ``HOME`` and no build folder, ran
+
+::
+
+    make release BLOCK=mdet3
+
+in 1 hour 56 minutes (sign-off with ``-j 3``, 77 minutes of it). It rebuilt
+every stage from synthesis to the GDS, the nine views and the pictures,
+then ran sign-off with the release bars, the project's own checks, and the
+hand-off checks with their faults. The synthesis netlist, the final DEF and
+the GDS came out byte-identical to those of run ``signoff-mdet3-2``, and
+the pictures equal the committed ones. The lines below are taken from its
+log.
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS mdet3: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    CHECK scan_shift PASS chains 7392/7392/7392/7392/7392/166 of 37126 scan flops shift through
+    CHECK sorter_loop PASS setup SS/hold SS/hold FF slack in ps: lane 0 144.9/60.6/24.9, lane 1 144.6/60.7/25.2, lane 2 150.2/57.7/23.3
+    CHECK vt_share PASS SLVT 5.05 % of 149006 standard cells (limit 25 %)
+    CHECK utilization PASS start 52.99 % after the scan swap (target 53 %, within 1 point), 55.76 % in mdet3.def
+    OWN CHECKS PASS
+    CHECK model_SS PASS optimistic/pessimistic worst in ps: setup +0.2/+14.3, hold +1.4/+2.0, output_max -0.0/+0.7, output_min +0.2/+0.4, latency_min -0.2/+1.0, latency_max -0.2/+0.2
+    CHECK model_FF PASS optimistic/pessimistic worst in ps: setup +0.2/+9.3, hold +1.5/+1.7, output_max -0.2/+0.6, output_min +0.2/+0.3, latency_min +0.3/+0.5, latency_max -0.2/+0.2
+    ABSTRACT CHECK PASS
+    FLOORPLAN CHECK PASS
+    CHECK sdc PASS 2 files stand alone
+    PASS abstract check refuses a pin on the east edge and obstructions over the supply pins
+    PASS sdc check refuses the fault: no file or folder named /opt/signoff/sdc.tcl
+    PASS model_SS check refuses the fault: figures: [1-9][0-9]* optimistic
+    RELEASE PASS build/mdet3/handoff
+
+The goals check held the die area of 63,910.0 um2 to the locked goal of
+63,860 to 63,960 um2, with the throughput goals, and the record check held
+all 25 recorded figures within 2% of ``mdet3``'s row of
+``runs/signoff.csv``. The lock check was not applicable in the clone,
+which has no copy of the locked limits beside it; the same check passed at
+both levels in the working checkout at commit 508dfa0, where the locked
+``mdet3.limits.toml`` was copied in. The figures equal those of
+``signoff-mdet3-2``: setup +47.4 ps (func, SS) and +4,737.9 ps (shift),
+hold +23.5 ps at SS and +8.4 ps at FF, static drop 1.38% on VDD and 1.22%
+on VSS, 84.5 mW at TT, 29/30 and 20/20 mutants with survivor 9, lines
+99.87% and branches 99.74%. The run peaked at 18.2 GB in one process.
+
+Before the release, the hand-off checks and their faults were run in the
+working checkout on the same layout with the parasitics of
+``signoff-mdet3-2`` (run ``handoff-mdet3``, commit 508dfa0, 12 minutes),
+with the same figures.
+
+The table below gives the checksums of the views of release 1.1
+(``build/mdet3/handoff/SHA256SUMS``).
+
+==================== ================================================================
+View                 sha256
+==================== ================================================================
+``mdet3.gds``        76856e10684209228951d7f20585750e00255ea83afabf2ff3e7161dd3b9dd85
+``mdet3.lef``        faa3c04a5d43e08fa538b92568c8c0da20300541745ddcc66e2f3c14790e134a
+``mdet3.v``          6c6785ae329992bdbfbf6f3de98f6ab7d23c912f5b4e0125527d31779f70b48a
+``mdet3_func.sdc``   a27b31b3d1f55fd1b5c1db428e7ce1c2ce3057b111d8ee0ae7a7b70720449942
+``mdet3_shift.sdc``  f29d0fb2187fb21b062fb3eb99bcd857a14fc21b6ad065ed55e23341cb2b560e
+``mdet3_SS.lib``     47839df51464cebcd8b5be1a1652860193b14230eb3153bb67f31418ec140415
+``mdet3_FF.lib``     6915dc688009ca56e49d3a899ef5a40b823d3eb86f1aa34aca45fbe22c4fb524
+``mdet3_rcmax.spef`` 1a7f026f26b892295d5c10870d6e14d487d77f377e57871a45b70c015d4f6e22
+``mdet3_rcmin.spef`` 1a7f026f26b892295d5c10870d6e14d487d77f377e57871a45b70c015d4f6e22
+==================== ================================================================
+
+Every view but the SPEF equals the views built in the working checkout
+from the layout of ``signoff-mdet3-2``; the SPEF differs only in its
+``*DATE`` line, which carries the date of the commit that it is built from.
+Release 1.0's views are unchanged by release 1.1: ``make
+check-release-views`` matched all nine after the release's changes.

@@ -45,3 +45,7 @@ release-views-1,2026-12-25,2,release 1.0 views rebuilt (clean checkout ca0da6c),
 signoff-mdet3-2,2026-12-25,3,whole sign-off with --record (pass) and own checks (pass),149006,37130,25066,47.4,0.0,8.4,0,0,mdet3_first_pass.rst
 own-faults-mdet3,2026-12-25,3,own check faults (all refused),149006,37130,25066,,,,,,mdet3_first_pass.rst
 signoff-8,2026-12-25,2,make signoff after the derivative (pass),101475,25620,17302,56.7,0.0,6.6,0,0,release.rst
+clock-spread-mdet3,2026-12-25,3,clock arrival spread of the signoff-mdet3-2 layout (SS and FF),149006,37130,25066,47.4,0.0,8.4,,,clock_spread.rst
+handoff-mdet3,2026-12-25,3,hand-off checks and faults at mdet3 (pass),149006,37130,25066,,,,,,release.rst
+residual-1,2026-12-26,3,residual property in unit benches and 12 bench runs at both levels and proved on one lane (pass; faults refused),,,,,,,,,mutant_mdet3.rst
+release-1.1,2026-12-26,3,make release BLOCK=mdet3 from a clean checkout of 6a75cd0 (RELEASE PASS),149006,37130,25066,47.4,0.0,8.4,0,0,release.rst
