@@ -6,6 +6,8 @@ BUILD    := $(ROOT)/build/lane
 VERILATE := verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style
 ICG      := $(ROOT)/rtl/mdet_icg.v $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.v
 
+$(shell mkdir -p $(BUILD))
+
 SEED     ?= 1
 BATCHES  ?= 200
 
