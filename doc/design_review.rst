@@ -155,17 +155,54 @@ ID     Failing case                                 Severity Fix                
 DR-27  At three lanes the dispatch and turn timer   serious  Spans closed by the floorplan and placement  span lines of the stage reports (runs
        run about 300 um to lane 2 and lane 0's               alone: every span has 52 ps or more of       ``mdet3-place``, ``mdet3-route``), slack
        candidates about 270 um to the LLR                    setup slack routed, so no register stage     of ``signoff-mdet3-2``, and
-       generator; a register stage added to the             was added and the shared RTL keeps           ``make check-release-views``
+       generator; a register stage added to the              was added and the shared RTL keeps           ``make check-release-views``
        shared lane RTL would change release 1.0's            release 1.0's netlist byte for byte
        netlist and views
 DR-28  The top hard-codes four scan ports, so       minor    A chain-count parameter on the top (4 for    own scan shift check at ``mdet3`` (six
        ``clk`` gets three chains of about 12,400             ``mdet``, 6 for ``mdet3``); ``mdet3``'s      chains), sign-off's constrained and sdc
        flops, or chains 4 and 5 are left                     constraints put chains 0 to 4 on ``clk``     checks in both modes
        unconstrained                                         and chain 5 on ``hclk``
-DR-29  The estimate of 32n + 166 cycles a batch     minor    The specification states the interval of    bench run ``sizes`` at ``mdet3`` (run
+DR-29  The estimate of 32n + 166 cycles a batch     minor    The specification states the interval of     bench run ``sizes`` at ``mdet3`` (run
        slot is held gives 99 cycles for one                  each batch size at three lanes as the        ``bench-mdet3``), which holds each size
        vector, where ``mdet`` measured 108                   ``sizes`` run measured it: 108, 34, 32 and   to the stated figure
                                                              32 cycles for 1, 4, 6 and 12 vectors
 DR-30  The plan cited ``mdet``'s size limit for a   minor    ``mdet3``'s own limits take up to 150,000    sign-off's size check at ``mdet3``
        level without limits of its own                       cells against 133,814 at synthesis
+====== ============================================ ======== ============================================ ==========================================
+
+6 Review of the landed derivative
+=================================
+
+The signed-off ``mdet3`` of run ``signoff-mdet3-2`` was reviewed as landed,
+ahead of its release. The table gives each finding with its fix and the
+test or run that covers it.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+RV-08  The own clock tree check reads clk at 224.1  minor    None: the registers lie within 48.7 ps       ``make clock-spread BLOCK=mdet3`` (run
+       to 331.7 ps at SS and a setup skew of                 nominal at SS and 31.9 ps at FF; the latest  ``clock-spread-mdet3``, run record on the
+       193.0 ps, and the spread among registers              are lane 1's sorter bank 1 behind a gate     clock arrival spread, section 5)
+       was not measured at ``mdet3``                         reached through two long leaf wires; the
+                                                             spread costs the worst setup path 5.1 ps
+                                                             and no hold path, so the tree script was
+                                                             left as it is at both levels
+RV-09  ``mdet3``'s timing models were never         serious  ``make check-model``, ``check-final``,       run ``handoff-mdet3`` on the layout of
+       compared with its layout                              ``check-sdc`` and their faults at            ``signoff-mdet3-2``, and the release run
+                                                             ``mdet3``: models at most 1.5 ps optimistic  ``release-1.1``
+                                                             (hold at FF) and 14.3 ps pessimistic (setup
+                                                             at SS)
+RV-10  Each sign-off run at ``mdet3`` checks 131    serious  The drc check was run again with seeds 1 to  ``scripts/drc_windows.py`` over the 15
+       of the die's 651 DRC windows                          14 on the release layout: seed 12 was the    runs (run ``drc-mdet3``, run record on DRC
+                                                             first to add fewer than ten windows, and 15  window coverage, section 4)
+                                                             draws checked 504 windows (77.4%) with no
+                                                             judged marker; 147, mostly over the SRAMs
+                                                             and along the east edge, stay unchecked
+                                                             (open)
+RV-11  Mutant 9 at ``mdet3`` (an inverted clock at  minor    None in the design: the property that a set  ``make check-residual`` (both levels),
+       an enumerator residual gate) survives, and            is never popped in a cycle that writes its   ``make unit``, ``make
+       the only argument for it was a scratch                residual is checked in the enumerator and    check-residual-proof`` and their faults
+       monitor over the bench runs                           lane benches and over the 12 top bench       (run ``residual-1``, mutant record,
+                                                             runs, and proved on one lane by              section 6)
+                                                             k-induction; the survivor stays listed
 ====== ============================================ ======== ============================================ ==========================================

@@ -1,16 +1,19 @@
 .. ===========================================================================
-.. integration.rst : notes for integrating the mdet macro
+.. integration.rst : notes for integrating the mdet and mdet3 macros
 .. ===========================================================================
 
-=========================
-mdet integration notes
-=========================
+==================================
+mdet and mdet3 integration notes
+==================================
 
 ``mdet`` is a flat ASAP7 hard macro of the K-best MIMO detector with two
 detector lanes and four 64x256 SRAMs. It takes a 983.04 MHz core clock and
 a 400 MHz AHB-Lite clock, and has its pins on the west and north edges. The
-figures below come from the final layout of release 1.0 and name the run
-that made them (``runs/runs.csv``).
+figures in sections 1 to 9 come from the final layout of release 1.0 and
+name the run that made them (``runs/runs.csv``). ``mdet3``, release 1.1, is
+the same detector with three lanes and six SRAMs; section 10 gives its
+views, outline, clocks, test, power and throughput in full, and refers to
+sections 1 to 9 only where the two macros are the same.
 
 1 Views
 =======
@@ -121,7 +124,7 @@ exchange data with the macro, by the mean insertion delay of the table (for
 registers and the chip's switch together. The port budgets of section 4
 hold only with the tree balanced so.
 Within the macro the registers of ``clk`` lie within 31.1 ps of one another
-without derates (record ``clock_spread.rst``).
+without derates (run record on the clock arrival spread, section 4).
 
 4 Port budgets
 ==============
@@ -230,55 +233,163 @@ is timed with those views derated by 10% both ways at every corner, and the
 SRAM's power is taken at 3 mW, so those slacks, the power and the drop are
 estimates. The kit has no sign-off DRC deck: sign-off's drc draws 94
 windows a run, and eleven draws checked 332 of the die's 468 windows
-(70.9%, record ``drc_coverage.rst``), each without a judged marker, and LVS traces
+(70.9%, run record on DRC window coverage), each without a judged marker, and LVS traces
 the wiring to each cell pin without extracting devices. No shift-mode
 timing model, no TT model and no model of pin capacitance limits is
 delivered. Power leaves out glitches.
 
-10 Three-lane derivative mdet3
-==============================
+10 Three-lane macro mdet3
+=========================
 
-``mdet3`` is the same detector with three lanes and six 64x256 SRAMs,
-released separately from ``mdet``. Its ports, formats, registers, clocks
-and budgets are those of ``mdet``, except for the scan ports. Its first full
-pass is routed, and ``make handoff BLOCK=mdet3`` builds the views of
-section 1 into ``build/mdet3/handoff/``, each named ``mdet3`` (GDS top cell,
-LEF macro, Liberty cell, netlist module and the constraints' design). The
-abstract and constraint checks pass on them; the timing models are not yet
-checked against the layout. The figures below are those of its layout
-(runs ``mdet3-route`` and ``signoff-mdet3-2``).
+``mdet3`` is the same detector with three lanes and six 64x256 SRAMs. It is
+the block at the specification's planned lane count and is delivered as
+release 1.1. Its ports, formats, registers, resets, clocks and port budgets
+are those of ``mdet`` (sections 3 to 5), except for the scan ports, which
+are six bits wide. The figures below come from the final layout of release
+1.1 (run ``release-1.1``), which is the layout of run ``signoff-mdet3-2``
+rebuilt byte for byte from a clean checkout.
 
-One instance accepts a vector every 32 ``clk`` cycles for batches of 6 to
-12 vectors, which is 30.72 M vectors/s at 983.04 MHz, so the three
-instances of one carrier accept 92.2 M vectors/s (run ``bench-mdet3``). Its
-power at TT on the workload is 84.5 mW and its static drop 1.38% on VDD and
-1.22% on VSS (run ``signoff-mdet3-2``). The ``clk`` tree reaches the clock
-pins between 224.1 and 331.7 ps at SS, 167.1 and 250.2 ps at TT and 135.3
-and 204.5 ps at FF, SRAMs and clock gates included (own clock tree check
-of the same run).
+10.1 Views
+----------
 
-10.1 Outline and pins
----------------------
+``make handoff BLOCK=mdet3`` builds the nine views of section 1 into
+``build/mdet3/handoff/``, each named ``mdet3`` (GDS top cell, LEF macro,
+Liberty cell, netlist module and the constraints' design). They are made
+the same way as ``mdet``'s, one tool session for each corner, and the table
+below gives their corners.
+
+==================== ============================== =============================================
+View                 Corner or mode                 Notes
+==================== ============================== =============================================
+``mdet3.gds``        layout                         die 207.090 x 308.610 um
+``mdet3.lef``        abstract                       the same outline, pins of section 10.2
+``mdet3.v``          final netlist                  six scan chains, without tap, fill and decap
+``mdet3_SS.lib``     SS, 0.63 V, 100 C              functional mode, with ``mdet3_rcmax.spef``
+``mdet3_FF.lib``     FF, 0.77 V, 0 C                functional mode, with ``mdet3_rcmin.spef``
+``mdet3_rcmax.spef`` slow corner                    the kit's one set of RC rules
+``mdet3_rcmin.spef`` fast corner                    equal to ``mdet3_rcmax.spef``
+``mdet3_func.sdc``   functional mode                ``clk`` and ``hclk``
+``mdet3_shift.sdc``  scan shift mode                both clocks at 100 MHz
+==================== ============================== =============================================
+
+``make check-model BLOCK=mdet3`` compares each model with flat timing of
+the final layout, with the same limits as for ``mdet`` (at most 3 ps
+optimistic and 15 ps pessimistic). The table below gives the worst
+difference of each figure (run ``release-1.1``). A positive figure is the
+model's error in the stated direction, a negative one an error in the
+other direction.
+
+==================== ========================= =========================
+Figure               SS optimistic/pessimistic FF optimistic/pessimistic
+==================== ========================= =========================
+Setup                +0.2 / +14.3 ps           +0.2 / +9.3 ps
+Hold                 +1.4 / +2.0 ps            +1.5 / +1.7 ps
+Clock to output, max -0.0 / +0.7 ps            -0.2 / +0.6 ps
+Clock to output, min +0.2 / +0.4 ps            +0.2 / +0.3 ps
+Insertion, earliest  -0.2 / +1.0 ps            +0.3 / +0.5 ps
+Insertion, latest    -0.2 / +0.2 ps            -0.2 / +0.2 ps
+==================== ========================= =========================
+
+The models are therefore at most 1.5 ps optimistic (hold at FF) and 14.3
+ps pessimistic (setup at SS). As for ``mdet``, they hold no arc for
+``scan_en`` and ``test_mode``, there is no shift-mode or TT model, and the
+two SPEF files are equal because the kit has one set of RC rules.
+``make check-lef`` and ``make check-sdc`` pass on the abstract and both
+SDC files, and each check refuses its fault.
+
+10.2 Outline, pins and keep-outs
+--------------------------------
 
 The die is 207.090 x 308.610 um (63,910.0 um2) with its long edge on the
-west, and the core is 202.770 x 304.290 um. The pins follow the table of
-section 2 in the same order, on the same layers and at the same ends of the
-west and north edges; the west edge is longer, so the stream pins lie
-further apart. The scan ports are six bits wide:
+west, and the core is 202.770 x 304.290 um, 2.16 um inside it on every
+side. The pins follow the table below from the south end of the west edge
+and from the west end of the north edge, each 0.5 um long, 292 on the west
+edge and 111 on the north edge.
 
 ================ ======= ====== =================================================== ======= =======
 Edge             Layers  Order  Ports                                               Dir     Clock
 ================ ======= ====== =================================================== ======= =======
+west             M4, M6  1      ``in_data[0]`` to ``in_data[127]``                  in      clk
+west             M4, M6  2      ``in_valid``                                        in      clk
+west             M4, M6  3      ``in_ready``                                        out     clk
+west             M4, M6  4      ``out_data[0]`` to ``out_data[159]``                out     clk
+west             M4, M6  5      ``out_valid``                                       out     clk
+west             M4, M6  6      ``out_ready``                                       in      clk
+north            M5, M7  1      ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,        in      hclk
+                                ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``,
+                                ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``
+north            M5, M7  2      ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``    out     hclk
+north            M5, M7  3      ``hclk``, ``hresetn``                               in      (hclk)
+north            M5, M7  4      ``clk``, ``rst_n``                                  in      (clk)
 north            M5, M7  5      ``scan_en``, ``test_mode``, ``scan_in[0:5]``        in      clk, hclk
 north            M5, M7  6      ``scan_out[0:5]``                                   out     clk, hclk
 ================ ======= ====== =================================================== ======= =======
 
-10.2 Test
+Consecutive pins alternate between the two layers of their edge. The table
+below gives what the macro takes from the chip's placement and routing.
+
+==================== =====================================================================
+Keep-out             Extent
+==================== =====================================================================
+Cells                the whole outline
+Signal routing       M1 to M7 over the whole outline (the abstract's obstructions)
+Supply straps        M8 (horizontal) and M9 (vertical), 1.6 um at a 21.6 um pitch over
+                     the whole outline, joined by the chip's grid from above; ``VDD`` has
+                     9 and ``VSS`` 10 M9 pin shapes
+Pin access           the west and north edges, where the chip's wires reach the pins on
+                     M4 to M7
+Abutment             the east and south edges hold no pins and may abut other blocks
+==================== =====================================================================
+
+10.3 Clocks
+-----------
+
+The table below gives the insertion delay from the clock pin at each
+corner (run ``release-1.1``), measured as for ``mdet`` in section 3: the
+mean over the registers of the ports, from which the port budgets count,
+and the range of the model's insertion arcs.
+
+====== ============ ======================== ============ ========================
+Corner clk mean     clk model range          hclk mean    hclk model range
+====== ============ ======================== ============ ========================
+SS     282.6 ps     236.1 to 316.1 ps        93.7 ps      84.2 to 100.4 ps
+TT     213.4 ps     not modelled             70.4 ps      not modelled
+FF     174.5 ps     142.1 to 194.9 ps        57.3 ps      52.4 to 61.4 ps
+====== ============ ======================== ============ ========================
+
+The chip's clock tree must deliver ``clk`` to the macro's clock pin earlier
+than to the chip's registers that exchange data with it, by 282.6 ps at SS
+and 174.5 ps at FF, and ``hclk`` by 93.7 and 57.3 ps, so that the port
+budgets of section 4 hold. These are 14.8 and 9.6 ps more for ``clk`` than
+``mdet``'s, so a chip that holds both macros balances each to its own
+figure. Within the macro the 36,962 registers of ``clk`` lie within 48.7 ps
+of one another at SS without derates, and the six SRAM clock pins are hung
+ahead of their write registers (run record on the clock arrival spread,
+section 5).
+
+10.4 Port budgets
+-----------------
+
+The budgets are those of section 4, with the scan ports split by clock as
+the table below gives.
+
+====== ================================= ============= =========== ============
+Mode   Ports                             Clock period  Input max   Output max
+====== ================================= ============= =========== ============
+func   stream, ``scan_in[0:4]``,         1,017.25 ps   460 ps      460 ps
+       ``scan_out[0:4]``
+func   AHB-Lite, ``scan_in[5]``,         2,500 ps      1,250 ps    1,250 ps
+       ``scan_out[5]``
+shift  scan ports                        10,000 ps     5,000 ps    5,000 ps
+shift  other ports                       10,000 ps     460 ps      460 ps
+====== ================================= ============= =========== ============
+
+10.5 Test
 ---------
 
-Six scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with each stage
-inverting the data as in ``mdet``. The table below gives the chains as the
-router stitched them after the clock tree (run ``mdet3-route``).
+Six scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and each stage
+inverts the data as in ``mdet``. The table below gives the chains as the
+scan shift check of run ``release-1.1`` flushed them.
 
 ====== ====== ========
 Chain  Clock  Flops
@@ -290,3 +401,39 @@ Chain  Clock  Flops
 4      clk    7,392
 5      hclk   166
 ====== ====== ========
+
+The modes, the test enable of the clock gates and the reset bypass are
+those of section 6.
+
+10.6 Power
+----------
+
+The table below gives the supply figures (run ``release-1.1``), taken as
+in section 7.
+
+====================== ===================================================
+Figure                 Value
+====================== ===================================================
+Power, TT, workload    84.5 mW (SRAMs 35.0 mW, clock 10.9 mW, leakage 1.0 mW)
+Static drop, VDD       9.69 mV, 1.38% of 0.7 V
+Static drop, VSS       8.56 mV, 1.22%
+====================== ===================================================
+
+10.7 Throughput
+---------------
+
+One instance accepts a vector every 32 ``clk`` cycles for batches of 6 to
+12 vectors, which is 30.72 M vectors/s at 983.04 MHz, and takes 108, 34,
+32 and 32 cycles a vector for batches of 1, 4, 6 and 12 (run
+``release-1.1``, bench run ``sizes``). The three instances of one carrier
+therefore accept 92.2 M vectors/s, and the six of the modem 184.3 M.
+
+10.8 Estimates and what was not run
+-----------------------------------
+
+The estimates of section 9 hold for ``mdet3`` too: paths at the SRAMs,
+their power and the drop rest on the SRAM's typical view. Sign-off's drc
+draws 131 of the die's 651 windows a run, and fifteen draws on the
+release layout checked 504 of them (77.4%), each without a judged marker.
+The 147 windows never drawn lie mostly over the SRAMs and along the east
+edge (run record on DRC window coverage, section 4).

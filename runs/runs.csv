@@ -49,3 +49,4 @@ clock-spread-mdet3,2026-12-25,3,clock arrival spread of the signoff-mdet3-2 layo
 handoff-mdet3,2026-12-25,3,hand-off checks and faults at mdet3 (pass),149006,37130,25066,,,,,,release.rst
 residual-1,2026-12-26,3,residual property in unit benches and 12 bench runs at both levels and proved on one lane (pass; faults refused),,,,,,,,,mutant_mdet3.rst
 release-1.1,2026-12-26,3,make release BLOCK=mdet3 from a clean checkout of 6a75cd0 (RELEASE PASS),149006,37130,25066,47.4,0.0,8.4,0,0,release.rst
+drc-mdet3,2026-12-26,3,drc seeds 1 to 14 on the release layout (504 of 651 windows over 15 draws; 0 judged markers),149006,37130,25066,,,,,0,drc_coverage.rst

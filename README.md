@@ -3,133 +3,122 @@
 Macerata-MDET is the K-best MIMO detector of the modem: it detects 4x4
 spatial-multiplexing vectors after QR decomposition (QPSK, 16-QAM and
 64-QAM, K = 12) and returns 24 max-log LLRs a vector, bit-exact with the
-reference model in `model/`. It is built as one flat ASAP7 hard macro,
-`mdet`, with a 983.04 MHz core clock, a 400 MHz AHB-Lite register clock and
-two 64x256 SRAMs in each detector lane. `LANES` is 2, the lane count whose
-first synthesis came nearest 50,000 cells, so the block accepts one vector
-every 48 cycles (20.48 M vectors/s).
+reference model in `model/`. It is built as a flat ASAP7 hard macro with a
+983.04 MHz core clock, a 400 MHz AHB-Lite register clock and two 64x256
+SRAMs in each detector lane.
 
-![Placed cells coloured by unit](doc/images/mdet_placement_small.png)
+The released block is `mdet3`, release 1.1: three lanes, the
+specification's planned count, and six SRAMs. It accepts one vector every
+32 cycles (30.72 M vectors/s), so the three instances of a carrier accept
+92.2 M vectors/s. The two-lane `mdet` stays available as release 1.0.
 
-The picture shows the placed cells coloured by unit, with lane 1 in the
-north half and lane 0 in the south half. Full-size pictures of the
-[placement by unit](doc/images/mdet_placement.png) and of the
-[routed layout](doc/images/mdet_layout.png) are drawn at 0.21 um a pixel.
-All three are generated from the placed and final DEFs by `make pictures`,
-which `make signoff` also runs.
+![mdet3, placed cells coloured by unit](doc/images/mdet3_placement_small.png)
 
-Release 1.0 is the block as signed off by run `release-2`: `make release`
-from a clean checkout of commit 93084fe rebuilt every stage, gave
-`SIGNOFF PASS` with the release bars, passed every one of the project's own
-checks and the hand-off checks, and built the views whose checksums stand in
-`runs/release.rst`. The integration notes are in `doc/integration.rst`.
+The picture shows `mdet3`'s placed cells coloured by unit, lane 0 in the
+south, lane 1 at mid height and lane 2 in the north, each beside its SRAM
+pair. Full-size pictures of the [placement by unit](doc/images/mdet3_placement.png)
+and of the [routed layout](doc/images/mdet3_layout.png) are drawn at
+0.21 um a pixel by `make pictures BLOCK=mdet3`, which `make signoff` also
+runs. The integration notes are in `doc/integration.rst` (section 10 for
+`mdet3`).
 
-## Targets and results
+## mdet3, release 1.1
 
-The table gives each target of the specification against the measured
-result, with the run that measured it (`runs/runs.csv`) and the commit that
-the run was made from. Runs `signoff-7`, `release-1` and `release-2` are of
-the same layout, with the same figures.
+Release 1.1 is the block as built and signed off by run `release-1.1`:
+`make release BLOCK=mdet3` from a clean checkout of commit 6a75cd0, with an
+empty `HOME` and no build folder. It rebuilt every stage, gave
+`SIGNOFF PASS mdet3` with the release bars, the die area goal included,
+passed every one of the project's own checks and the hand-off checks with
+their faults, and built the nine views whose checksums stand in
+`runs/release.rst`. Its layout is byte for byte that of run
+`signoff-mdet3-2`. The table gives each target of the specification
+against the measured result, with the run that measured it
+(`runs/runs.csv`) and its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function | bit-exact with the model | 12 of 12 bench runs pass, also on the synthesised and final netlists | `signoff-7` (bench, gatesim), 3e79fc3 |
-| Vector interval | 96 / LANES = 48 cycles | 48.00 cycles: 20.48 M vectors/s for one instance, 61.4 M for the three of a carrier (92.2 M with three-lane instances) | `signoff-7` (goals), 3e79fc3 |
-| Lanes and size | 2 to 4 lanes, about 50,000 cells | 2 lanes, the count nearest the estimate; 92,587 cells (93,706 at first synthesis; 3 lanes: 132,504) | `signoff-7` (size), `synth-lanes*` |
-| Mutants, coverage | sign-off bars | 30 of 30 and 20 of 20 mutants caught; lines 99.87%, branches 99.74% | `signoff-7`, 3e79fc3 |
-| Setup, SS, routed | >= 0 at 983.04 MHz | +56.7 ps (func), +4,748.2 ps (shift) | `signoff-7` (slack), 3e79fc3 |
-| Hold, SS and FF, routed | >= 0 | SS +25.9 ps, FF +6.6 ps (both modes) | `signoff-7` (slack), 3e79fc3 |
-| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +119.1, lane 1 +94.1 ps; hold SS +57.4, +61.0 ps; hold FF +23.1, +24.7 ps | `signoff-7` (own check), 3e79fc3 |
-| Outline | about 1.5:1, long edge west, 53% | core 167.994 x 251.910 um, die 172.314 x 256.230 um (44,152.0 um2), 53.0% after the scan swap, 55.6% routed | `signoff-7` (goals, own check), 3e79fc3 |
-| SLVT share | at most 25% | 1.95% | `signoff-7` (own check), 3e79fc3 |
-| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.23% (8.62 mV), VSS 1.18% (8.27 mV) | `signoff-7` (ir), 3e79fc3 |
-| Power, TT, workload | reported | 57.8 mW | `signoff-7` (power), 3e79fc3 |
-| Clock skew, clock-pin slew | sign-off bars | 30.0 ps, 47.9 ps at TT | `signoff-7` (clocks), 3e79fc3 |
-| Routing, LVS, crossings, equivalence | clean | passed; the final netlist proved equal to the RTL with its x left free | `signoff-7`, 3e79fc3 |
-| DRC | no marker beyond a stock block's | 0 judged markers in every run; 332 of the 468 windows checked over eleven draws | `signoff-7`, `drc-seeds` |
-| Hand-off views | built, checked against the layout | models within 3 ps optimistic at SS and FF, abstract and constraints checked | `release-2`, 93084fe |
+| Function | bit-exact with the model | 12 of 12 bench runs pass, also on the synthesised and final netlists (24 of 24) | `release-1.1` (bench, gatesim), 6a75cd0 |
+| Vector interval | 96 / LANES = 32 cycles, 30.7 M vectors/s | 32.00 cycles, 30.72 M vectors/s; batches of 1, 4, 6 and 12 take 108, 34, 32 and 32 cycles a vector | `release-1.1` (goals, bench), 6a75cd0 |
+| Lanes and size | 3 lanes planned, about 50,000 cells | 3 lanes; 133,550 cells (133,814 at synthesis), 2.7 times the estimate (see below) | `release-1.1` (size), 6a75cd0 |
+| Mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 mutants caught; lines 99.87%, branches 99.74% | `release-1.1`, 6a75cd0 |
+| Setup, SS, routed | >= 0 at 983.04 MHz | +47.4 ps (func), +4,737.9 ps (shift) | `release-1.1` (slack), 6a75cd0 |
+| Hold, SS and FF, routed | >= 0 | SS +23.5 ps, FF +8.4 ps (both modes) | `release-1.1` (slack), 6a75cd0 |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +144.9, lane 1 +144.6, lane 2 +150.2 ps; hold SS +60.6, +60.7, +57.7 ps; hold FF +24.9, +25.2, +23.3 ps | `release-1.1` (own check), 6a75cd0 |
+| Outline | about 1.5:1, long edge west, 53%; die 63,860 to 63,960 um2 | core 202.770 x 304.290 um, die 207.090 x 308.610 um (63,910.0 um2), 52.99% after the scan swap, 55.76% routed | `release-1.1` (goals, own check), 6a75cd0 |
+| SLVT share | at most 25% | 5.05% | `release-1.1` (own check), 6a75cd0 |
+| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.38% (9.69 mV), VSS 1.22% (8.56 mV) | `release-1.1` (ir), 6a75cd0 |
+| Power, TT, workload | reported | 84.5 mW | `release-1.1` (power), 6a75cd0 |
+| Clock skew, clock-pin slew | sign-off bars | 46.3 ps, 54.0 ps at TT; registers of `clk` within 48.7 ps nominal | `release-1.1` (clocks), 6a75cd0; `clock-spread-mdet3`, 508dfa0 |
+| Routing, LVS, crossings, equivalence | clean | passed; the final netlist proved equal to the RTL | `release-1.1`, 6a75cd0 |
+| DRC | no marker beyond a stock block's | 0 judged markers in every run; 504 of the 651 windows checked over fifteen draws | `release-1.1`, 6a75cd0; `drc-mdet3` |
+| Hand-off views | built, checked against the layout | models at most 1.5 ps optimistic and 14.3 ps pessimistic at SS and FF; abstract and constraints checked | `release-1.1`, 6a75cd0 |
 
-## Closed and open
+Open or weak at `mdet3`:
 
-The review of the landed design (`doc/design_review.rst`, section 4) was
-settled as follows. The output buffer of `mdet_llr` is read through a
-compare with each entry's number, and equivalence now leaves the RTL's x
-free. The clock spread was measured (`runs/clock_spread.rst`): the
-registers lie within 31.1 ps nominal, and the spread costs the worst setup
-path 10.2 ps of its 56.7 ps, so the tree was kept. The bench resets the core at
-every beat position (`reset_beats`) and reaches every sorter entry's valid
-bit in every bank (`runs/valid_bits.rst`). The pictures are readable and
-rebuilt by make.
+- DRC windows: each sign-off run checks 131 of the die's 651 windows, and
+  fifteen draws on the release layout checked 504 (77.4%), all without a
+  judged marker. Seed 12 was the first to add fewer than ten windows. The
+  147 windows never drawn lie mostly over the SRAMs (80) and along the east
+  edge (34); no other check stands in for them (run record on DRC window
+  coverage, section 4).
+- Size: 133,550 cells against the specification's estimate of about
+  50,000. The enumerator's parent sets hold 6,480 flops a lane, so even two
+  lanes (`mdet`, 92,587 cells) are 1.85 times the estimate. The planned
+  lane count was kept, since the estimate is not a target; the size is
+  within the level's limit of 150,000 cells.
+- Mutants: mutant 9, an inverted clock at an enumerator residual clock
+  gate, survives (29 of 30 caught). It changes no output, because a set's
+  residual is never read in the cycle in which it is written: this is
+  checked over all bench runs at both levels and in the unit benches
+  (`make check-residual`, `make unit`) and proved on one lane by
+  k-induction (`make check-residual-proof`), each refusing its fault. An
+  inverted clock at a vector, R column or pop queue gate would survive the
+  same way, and those registers have no property of their own.
+- Timing models: the Liberty views cover the functional mode only, at SS
+  and FF; `scan_en` and `test_mode` have no arcs, and there is no shift-mode
+  or TT model. The kit has one set of RC rules, so the rcmax and rcmin
+  SPEF files are equal and both models use the same extraction.
+- Paths at the SRAMs, their power and the drop rest on the SRAM's typical
+  view and are estimates.
 
-Still open or weak:
+## mdet, release 1.0
 
-- DRC windows: sign-off's drc draws 94 windows a run, and eleven draws
-  checked 332 of the die's 468 windows (70.9%), all without a judged
-  marker. The draws stop adding windows at about 340, so the 90% asked
-  for is out of reach by seeds (`runs/drc_coverage.rst`). A run of the
-  flow's deck on the whole GDS, tried in their place, was stopped after two
-  hours without a result.
-- Size: the block has about 1.85 times the specification's estimate of
-  50,000 cells at the smallest lane count, because the enumerator's parent
-  sets hold 6,480 flops a lane. The planned size is the measured one; it
-  is a deviation from the estimate, within the specification's planned
-  size of 100,000 cells.
-- Throughput: at two lanes one carrier's three instances accept 61.4 M
-  vectors/s, against 92.2 M at three lanes.
-- The sorter's shift-back condition at entries 0, 5 and 9 to 11 and a lost
-  clear at entry 11 change no output, so such mutants would survive.
-- An inverted clock at an enumerator residual, vector, R column or pop
-  queue clock gate changes no output, because those registers are written
-  at least a cycle before every read. Mutant 9 at `mdet3` is of this kind
-  and survives (29 of 30 caught, `runs/mutant_mdet3.rst`).
-- The timing models cover the functional mode only, and the kit's single
-  RC corner makes the maximum and minimum SPEF files equal.
-- The own clock tree check reports the insertion range over every clock
-  pin, SRAMs and clock gates included; the spread among registers alone is
-  in `runs/clock_spread.rst`.
+`mdet` is the same RTL at two lanes and four SRAMs (one vector every 48
+cycles, 20.48 M vectors/s, 61.4 M for the three instances of a carrier).
+Two lanes was the count whose first synthesis came nearest the estimate
+of 50,000 cells. Release 1.0 is commit 93084fe, built and signed off by
+`make release` (run `release-2`); RTL freeze was commit 32ed35e. The
+define `MDET3` selects the three-lane top, and without it `mdet`'s netlist
+is unchanged byte for byte: `make check-release-views` rebuilds `mdet`'s
+views and compares each with the checksums of `runs/release.rst`, and CI
+runs it on every landing (run `release-views-1`). After the derivative's
+shared changes `make signoff` of `mdet` gave `SIGNOFF PASS mdet: 29 passed`
+with its record and own checks (run `signoff-8`).
 
-## RTL freeze and release 1.0
-
-RTL freeze was declared at commit 32ed35e. The one change since, the output
-buffer select of `mdet_llr` (commit 147d98c), answers review finding RV-01.
-Release 1.0 is commit 93084fe, built and signed off by `make release`
-(run `release-2`).
-
-## Three-lane derivative mdet3
-
-`mdet3` is the same RTL at three lanes and six 64x256 SRAMs, to be
-released as 1.1. Release 1.0 stays as it is: the define `MDET3` selects
-the top's declaration `mdet3` (three lanes, six scan chains), and without
-it `mdet`'s netlist is unchanged byte for byte. `make check-release-views`
-rebuilds `mdet`'s views and compares each with the checksums of
-`runs/release.rst`; from a clean checkout after the derivative's changes
-all nine matched (run `release-views-1`), and `make signoff` of `mdet` gave
-`SIGNOFF PASS mdet: 29 passed` with its record and own checks (run
-`signoff-8`).
-
-`mdet3` has had its first full pass: synthesis, the outline derived at 53%
-and frozen, placement, clock tree, routing, GDS and a whole sign-off, which
-gave `SIGNOFF PASS mdet3: 28 passed` (run `signoff-mdet3-2`, commit
-d4d44a9), and the project's own checks, which all pass
-(`runs/mdet3_first_pass.rst`, plan section 10, design review section 5).
-
-| Figure | Result | Run |
+| Target | Measured | Run, commit |
 |---|---|---|
-| Outline | core 202.770 x 304.290 um, die 207.090 x 308.610 um (63,910.0 um2), 52.99% after the scan swap | `mdet3-place` |
-| Cells | 133,814 at synthesis, 133,550 by sign-off's size check (limit 150,000) | `mdet3-synth`, `signoff-mdet3-2` |
-| Vector interval | 32.00 cycles, 30.72 M vectors/s; 108, 34, 32 and 32 cycles for batches of 1, 4, 6 and 12 | `bench-mdet3` |
-| Placed setup, SS, ideal clocks | +43.8 ps | `mdet3-place` |
-| Setup, SS, routed | +47.4 ps (func), +4,737.9 ps (shift) | `signoff-mdet3-2` |
-| Hold, SS and FF, routed | +23.5 ps, +8.4 ps | `signoff-mdet3-2` |
-| Static IR drop | VDD 1.38%, VSS 1.22% | `signoff-mdet3-2` |
-| Power, TT, workload | 84.5 mW | `signoff-mdet3-2` |
-| Mutants | 29 of 30 and 20 of 20 | `signoff-mdet3-2` |
-| Sorter loop, routed, no exception | setup SS +144.9, +144.6, +150.2 ps; hold FF +24.9, +25.2, +23.3 ps (lanes 0 to 2) | `signoff-mdet3-2` (own check) |
-| Scan chains | five of 7,392 flops on `clk`, one of 166 on `hclk` | `mdet3-route` |
+| Function, mutants, coverage | 12 of 12 bench runs; 30 of 30 and 20 of 20 mutants; lines 99.87%, branches 99.74% | `signoff-7`, 3e79fc3 |
+| Vector interval | 48.00 cycles, 20.48 M vectors/s | `signoff-7` (goals), 3e79fc3 |
+| Size | 92,587 cells | `signoff-7` (size), 3e79fc3 |
+| Setup, SS / hold, SS and FF | +56.7 ps (func), +4,748.2 ps (shift) / +25.9 ps, +6.6 ps | `signoff-7`, 3e79fc3 |
+| Sorter loop, routed | setup SS +119.1, +94.1 ps; hold FF +23.1, +24.7 ps | `signoff-7` (own check), 3e79fc3 |
+| Outline | die 172.314 x 256.230 um (44,152.0 um2), 53.0% after the scan swap | `signoff-7`, 3e79fc3 |
+| IR drop, power | VDD 1.23%, VSS 1.18%; 57.8 mW at TT | `signoff-7`, 3e79fc3 |
+| DRC | 0 judged markers; 332 of the 468 windows checked over eleven draws | `signoff-7`, `drc-seeds` |
+| Hand-off views | models within 3 ps optimistic at SS and FF | `release-2`, 93084fe |
 
-Open for `mdet3`: the die area is not yet locked, no hand-off views are
-built, and mutant 9 (an inverted clock at an enumerator residual gate)
-survives because it changes no output.
+Open or weak at `mdet`:
+
+- DRC windows: eleven draws checked 332 of the die's 468 windows (70.9%).
+  The draws level off at about 340 windows, mostly missing those over the
+  SRAMs and along the east edge.
+- Size: 92,587 cells, 1.85 times the estimate of about 50,000, for the
+  reason given above.
+- Mutants: all 30 drawn were caught, but the same kind of clock gate
+  inversion as `mdet3`'s survivor would survive here too.
+- Throughput: one carrier's three instances accept 61.4 M vectors/s,
+  against 92.2 M with `mdet3`.
+- Timing models: functional mode only, one RC corner, as for `mdet3`.
 
 ## Using the repository
 
@@ -138,11 +127,12 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the flow through placement of each, the equivalence proof of each
-placed netlist against the RTL, `signoff run --early` on each placed DEF,
-the floorplan check with its faults, and `make check-release-views`
-(`scripts/ci.sh`). Every target takes the level as `BLOCK=mdet` (the
-default) or `BLOCK=mdet3`. `make signoff` rebuilds every stage from a clean
+levels, the unit benches, the residual property over the bench runs and by
+proof with their faults, and beside them the flow through placement of
+each level, the equivalence proof of each placed netlist against the RTL,
+`signoff run --early` on each placed DEF, the floorplan check with its
+faults, and `make check-release-views` (`scripts/ci.sh`). Every target
+takes the level as `BLOCK=mdet` (the default) or `BLOCK=mdet3`. `make signoff` rebuilds every stage from a clean
 checkout and runs the whole sign-off with the project's own checks.
 `make release` does the same with the release bars, then checks the
 hand-off views (`make check-model`, `check-final`, `check-sdc` and their
@@ -154,7 +144,8 @@ The project needs the `signoff` command, which is the sign-off of record;
 only its SIGNOFF PASS signs the block off. Synthesis, place and route,
 simulation and equivalence use the tools listed in `tools/README.rst`,
 which holds everything specific to them. The layout scripts in `flow/` use
-OpenROAD commands.
+OpenROAD commands. The residual proof runs in SBY on Z3, and its fault on
+Yices.
 
 ## Contents
 
@@ -164,7 +155,7 @@ OpenROAD commands.
 | `rtl/` | Verilog, one module a file; `rtl/models/` the SRAM's behavioural model |
 | `tb/` | top-level testbench and the clock-gate cell model |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | test inputs (`cases/`) and unit benches (`unit/`) |
+| `tests/` | test inputs (`cases/`), unit benches (`unit/`), the residual proof (`formal/`), deliberate faults (`faults/`), scan and reset benches |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/`, `tools/` | layout scripts, own checks, tool layer |
 | `signoff/` | sign-off configuration, locked limits, open items |
