@@ -119,7 +119,8 @@ KIT_LEFS     := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
 KIT_GDS      := asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds
 MACROS       := fakeram7_64x256
 VIEWS        := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_func.sdc $(BLOCK)_shift.sdc \
-                $(BLOCK)_SS.lib $(BLOCK)_FF.lib $(BLOCK)_rcmax.spef $(BLOCK)_rcmin.spef
+                $(BLOCK)_SS.lib $(BLOCK)_FF.lib $(BLOCK)_rcmax.spef $(BLOCK)_rcmin.spef \
+                $(if $(filter shift,$(MODEL_MODES)),$(BLOCK)_shift_SS.lib $(BLOCK)_shift_FF.lib)
 
 # The final DEF and the GDS follow the content of the routed DEF and of the
 # stream script, not their dates, so that a new checkout streams nothing.
@@ -153,6 +154,10 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/handoff.stamp
 	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/shift.log,STAGE=$(FINAL) VIEW=shift)
 	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/slow.log,STAGE=$(FINAL) VIEW=slow)
 	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/fast.log,STAGE=$(FINAL) VIEW=fast)
+ifneq ($(filter shift,$(MODEL_MODES)),)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/shift_slow.log,STAGE=$(FINAL) VIEW=slow MODE=shift)
+	$(call layout,$(BUILD),flow/handoff.tcl,$(HANDOFF_WORK)/shift_fast.log,STAGE=$(FINAL) VIEW=fast MODE=shift)
+endif
 	cp $(FINAL_DIR)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).gds
 	cd $(HANDOFF) && sha256sum $(VIEWS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
@@ -299,7 +304,8 @@ RELEASE := build/signoff/release
 
 # make signoff with the release bars, then the hand-off checks with their
 # faults; the target fails if any fails, and ends by checking the views
-# against their checksum list.
+# against their checksum list and against the level's last release, whose
+# section of the release record BASE_RELEASE names.
 release:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(RELEASE) || failed="$$failed signoff"; \
@@ -308,6 +314,8 @@ release:
 	done; \
 	(cd $(HANDOFF) && sha256sum --check --quiet SHA256SUMS) || failed="$$failed checksums"; \
 	cat $(HANDOFF)/SHA256SUMS; \
+	python3 scripts/check_release_views.py --section $(BASE_RELEASE) $(RELEASE_RECORD) $(HANDOFF) \
+	    || failed="$$failed base-views"; \
 	if test -n "$$failed"; then echo "RELEASE FAIL:$$failed"; exit 1; fi; \
 	echo "RELEASE PASS $(HANDOFF)"
 
@@ -323,7 +331,7 @@ RELEASE_VIEWS  := build/mdet/handoff
 
 check-release-views:
 	$(MAKE) --no-print-directory BLOCK=mdet handoff
-	@python3 scripts/check_release_views.py $(RELEASE_RECORD) $(RELEASE_VIEWS)
+	@python3 scripts/check_release_views.py --section 2 $(RELEASE_RECORD) $(RELEASE_VIEWS)
 
 # One changed line in a copy of the abstract must be refused.
 check-release-views-fault:
@@ -331,7 +339,7 @@ check-release-views-fault:
 	@cp $(RELEASE_VIEWS)/* build/fault/release_views/
 	@sed -i '0,/^ *SIZE /s/^\( *SIZE \)/\1 /' build/fault/release_views/mdet.lef
 	@! cmp -s $(RELEASE_VIEWS)/mdet.lef build/fault/release_views/mdet.lef
-	@! python3 scripts/check_release_views.py $(RELEASE_RECORD) build/fault/release_views > build/fault/release_views.log 2>&1
+	@! python3 scripts/check_release_views.py --section 2 $(RELEASE_RECORD) build/fault/release_views > build/fault/release_views.log 2>&1
 	@grep -q '^FAIL mdet.lef' build/fault/release_views.log
 	@echo "PASS release view check refuses a changed abstract"
 
@@ -530,34 +538,52 @@ check-sdc-fault: $(HANDOFF)/SHA256SUMS
 	@$(call refused,sdc,tclsh scripts/check_sdc.tcl func=$(CHECKS)/fault/sourcing.sdc,no file or folder named /opt/signoff/sdc.tcl)
 
 # Timing models
-# $(call model_check,CORNER,MODEL,RC,FOLDER)
+# $(call model_check,CORNER,MODEL,RC,FOLDER[,MODE]): MODE shift checks a shift
+# model under the shift constraints, with its scan ports timed on both sides.
 model_check = env BLOCK=$(BLOCK) CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_MODEL=$(2) CHECK_DIR=$(4) \
-              CHECK_FIGURES=$(MODEL_CHECK)/layout_$(1).tsv CHECK_SDC=$(HANDOFF)/$(BLOCK)_func.sdc \
+              CHECK_MODE=$(or $(5),func) CHECK_TIMED="$(if $(5),scan_in scan_out)" \
+              CHECK_FIGURES=$(MODEL_CHECK)/layout_$(if $(5),$(5)_)$(1).tsv CHECK_SDC=$(HANDOFF)/$(BLOCK)_$(or $(5),func).sdc \
               CHECK_HANDOFF_SPEF=$(HANDOFF)/$(BLOCK)_$(3).spef CHECK_PARASITICS=$(PARASITICS) \
               CHECK_DRIVER_LIB=$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
               $(TIMER) scripts/check_model.tcl
 
 # Flat figures of the final layout at one corner, with sign-off's parasitics
-$(MODEL_CHECK)/layout_%.tsv: $(HANDOFF)/SHA256SUMS $(FINAL_DEF) $(PARASITICS)/%.spef
-	@mkdir -p $(MODEL_CHECK)
-	@env BLOCK=$(BLOCK) CHECK_SIDE=layout CHECK_CORNER=$* CHECK_DIR=$(MODEL_CHECK) CHECK_FIGURES=$@ \
-	    CHECK_DEF=$(FINAL_DEF) CHECK_PARASITICS=$(PARASITICS) CHECK_SDC=$(HANDOFF)/$(BLOCK)_func.sdc \
-	    $(VIEWER) -threads $(THREADS) scripts/check_model.tcl > $(MODEL_CHECK)/layout_$*.log 2>&1 \
-	    || { tail -5 $(MODEL_CHECK)/layout_$*.log; rm -f $@; exit 1; }
+# $(call layout_figures,CORNER,MODE,FIGURES)
+layout_figures = mkdir -p $(MODEL_CHECK); \
+                 env BLOCK=$(BLOCK) CHECK_SIDE=layout CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_DIR=$(MODEL_CHECK) \
+                 CHECK_FIGURES=$(3) CHECK_DEF=$(FINAL_DEF) CHECK_PARASITICS=$(PARASITICS) CHECK_SDC=$(HANDOFF)/$(BLOCK)_$(2).sdc \
+                 $(VIEWER) -threads $(THREADS) scripts/check_model.tcl > $(3:.tsv=.log) 2>&1 \
+                 || { tail -5 $(3:.tsv=.log); rm -f $(3); exit 1; }
 
-check-model: $(MODEL_CHECK)/layout_SS.tsv $(MODEL_CHECK)/layout_FF.tsv
+$(MODEL_CHECK)/layout_%.tsv: $(HANDOFF)/SHA256SUMS $(FINAL_DEF) $(PARASITICS)/%.spef
+	@$(call layout_figures,$*,func,$@)
+
+$(MODEL_CHECK)/layout_shift_%.tsv: $(HANDOFF)/SHA256SUMS $(FINAL_DEF) $(PARASITICS)/%.spef
+	@$(call layout_figures,$*,shift,$@)
+
+SHIFT_FIGURES := $(if $(filter shift,$(MODEL_MODES)),$(MODEL_CHECK)/layout_shift_SS.tsv $(MODEL_CHECK)/layout_shift_FF.tsv)
+
+check-model: $(MODEL_CHECK)/layout_SS.tsv $(MODEL_CHECK)/layout_FF.tsv $(SHIFT_FIGURES)
 	@$(call verdict,model_SS,$(call model_check,SS,$(HANDOFF)/$(BLOCK)_SS.lib,rcmax,$(MODEL_CHECK)))
 	@$(call verdict,model_FF,$(call model_check,FF,$(HANDOFF)/$(BLOCK)_FF.lib,rcmin,$(MODEL_CHECK)))
+ifneq ($(SHIFT_FIGURES),)
+	@$(call verdict,model_shift_SS,$(call model_check,SS,$(HANDOFF)/$(BLOCK)_shift_SS.lib,rcmax,$(MODEL_CHECK),shift))
+	@$(call verdict,model_shift_FF,$(call model_check,FF,$(HANDOFF)/$(BLOCK)_shift_FF.lib,rcmin,$(MODEL_CHECK),shift))
+endif
 
 # A slow model written from the router's own extraction, as the first
-# hand-off's was, must be refused for optimism.
+# hand-off's was, must be refused for optimism. Where shift models are made,
+# the functional model must be refused under the shift constraints.
 FAULT_MODEL := STAGE=$(FINAL) FAULT_MODEL=$(CURDIR)/$(CHECKS)/fault/model/$(BLOCK)_SS.lib
 OPTIMISTIC  := figures: [1-9][0-9]* optimistic
 
-check-model-fault: $(MODEL_CHECK)/layout_SS.tsv
+check-model-fault: $(MODEL_CHECK)/layout_SS.tsv $(SHIFT_FIGURES)
 	@mkdir -p $(CHECKS)/fault/model
 	$(call layout,$(BUILD),tests/faults/model_router_parasitics.tcl,$(CHECKS)/fault/model/write.log,$(FAULT_MODEL))
 	@$(call refused,model_SS,$(call model_check,SS,$(CHECKS)/fault/model/$(BLOCK)_SS.lib,rcmax,$(CHECKS)/fault/model),$(OPTIMISTIC),model_router)
+ifneq ($(SHIFT_FIGURES),)
+	@$(call refused,model_shift_SS,$(call model_check,SS,$(HANDOFF)/$(BLOCK)_SS.lib,rcmax,$(CHECKS)/fault/model,shift),setup rst_n: layout .* optimistic,model_func_in_shift)
+endif
 
 # ============================================================================
 # Clock analysis

@@ -7,10 +7,11 @@ source flow/setup.tcl
 # View
 # layout writes the abstract, the netlist and the functional constraints,
 # shift the shift-mode constraints, and slow or fast the timing model of
-# that corner. Each runs in a session of its own, so that a model sees one
-# corner alone.
+# that corner in the mode that MODE names (func by default). Each runs in a
+# session of its own, so that a model sees one corner alone.
 set stage       $::env(STAGE)
 set view        $::env(VIEW)
+set mode        [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set handoff_dir $build_dir/handoff
 set work_dir    $build_dir/handoff_work
 file mkdir $handoff_dir $work_dir
@@ -28,6 +29,21 @@ proc load_constrained {sdc} {
     read_spef $handoff_dir/${block}_rcmax.spef
     set func_sdc $sdc
     read_timing_setup
+}
+
+# Model constraints
+# The port drivers stay out of the models, so that only the chip's own
+# drivers count.
+proc write_model_sdc {source target} {
+    set input  [open $source]
+    set output [open $target w]
+    foreach line [split [read $input] \n] {
+        if {![string match "set_driving_cell *" $line]} {
+            puts $output $line
+        }
+    }
+    close $input
+    close $output
 }
 
 # ============================================================================
@@ -80,36 +96,32 @@ if {$view eq "layout"} {
     }
     write_verilog -remove_cells $physical $handoff_dir/$block.v
     write_sdc $handoff_dir/${block}_func.sdc
-
-    # Model constraints
-    # The port drivers stay out of the models, so that only the chip's own
-    # drivers count.
-    set source [open $handoff_dir/${block}_func.sdc]
-    set target [open $work_dir/${block}_model.sdc w]
-    foreach line [split [read $source] \n] {
-        if {![string match "set_driving_cell *" $line]} {
-            puts $target $line
-        }
-    }
-    close $source
-    close $target
+    write_model_sdc $handoff_dir/${block}_func.sdc $work_dir/${block}_model.sdc
 }
 
 if {$view eq "shift"} {
     load_constrained constraints/${block}_shift.sdc
     write_sdc $handoff_dir/${block}_shift.sdc
+    write_model_sdc $handoff_dir/${block}_shift.sdc $work_dir/${block}_shift_model.sdc
 }
 
 # ============================================================================
 # Timing models
 # ============================================================================
 
-# Each model reads the parasitics of its RC corner from the hand-off.
+# Each model reads the parasitics of its RC corner from the hand-off. Shift
+# models hold scan_en and test_mode at 1.
 if {$view in {slow fast}} {
-    set tag      [dict get $corner_tags $view]
-    set rc       [dict get {slow rcmax fast rcmin} $view]
-    set func_sdc $work_dir/${block}_model.sdc
+    set tag [dict get $corner_tags $view]
+    set rc  [dict get {slow rcmax fast rcmin} $view]
+    if {$mode eq "shift"} {
+        set func_sdc $work_dir/${block}_shift_model.sdc
+        set model    ${block}_shift_$tag
+    } else {
+        set func_sdc $work_dir/${block}_model.sdc
+        set model    ${block}_$tag
+    }
     load_stage $stage $view
     read_spef $handoff_dir/${block}_$rc.spef
-    write_timing_model -library_name ${block}_$tag -cell_name $block $handoff_dir/${block}_$tag.lib
+    write_timing_model -library_name $model -cell_name $block $handoff_dir/$model.lib
 }

@@ -217,5 +217,15 @@ View                 sha256
 Every view but the SPEF equals the views built in the working checkout
 from the layout of ``signoff-mdet3-2``; the SPEF differs only in its
 ``*DATE`` line, which carries the date of the commit that it is built from.
+Without that line, the SPEF of the release run and that of the working
+checkout give the checksum below.
+
+==================== ================================================================
+View, no date        sha256
+==================== ================================================================
+``mdet3_rcmax.spef`` 8168941250e460c7949d5445c12394951fcab29558f4e4828d0c5d0a9a16b241
+``mdet3_rcmin.spef`` 8168941250e460c7949d5445c12394951fcab29558f4e4828d0c5d0a9a16b241
+==================== ================================================================
+
 Release 1.0's views are unchanged by release 1.1: ``make
 check-release-views`` matched all nine after the release's changes.

@@ -8,6 +8,14 @@ set check_dir $::env(CHECK_DIR)
 set figures   $::env(CHECK_FIGURES)
 file mkdir $check_dir [file dirname $figures]
 
+# Mode
+# A shift model is checked under the shift constraints, and its scan ports
+# must be timed on both sides, since a mode that leaves them untimed would
+# otherwise compare nothing.
+set mode  [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set check [expr {$mode eq "func" ? "model_$corner" : "model_${mode}_$corner"}]
+set timed [expr {[info exists ::env(CHECK_TIMED)] ? $::env(CHECK_TIMED) : {}}]
+
 # Tolerances in ps
 # A model may be optimistic by no more than the error of its tables, which
 # are interpolated at the port slew and load a pin with a lumped capacitance
@@ -144,9 +152,9 @@ if {$side eq "layout"} {
     if {[catch {
         read_design [list $corner]
         set parasitics [read_parasitics [list $corner]]
-        set ports [measuring_sdc $::env(CHECK_SDC) $check_dir/layout_$corner.sdc layout]
+        set ports [measuring_sdc $::env(CHECK_SDC) $check_dir/layout_$check.sdc layout]
         set ::clock_tree_built 1
-        read_sdc $check_dir/layout_$corner.sdc
+        read_sdc $check_dir/layout_$check.sdc
         set found [port_figures $ports]
 
         # Insertion delay
@@ -162,7 +170,7 @@ if {$side eq "layout"} {
         write_figures $found $figures
         puts "layout figures at $corner: $parasitics, [dict size $ports] ports"
     } message]} {
-        puts "CHECK model_$corner FAIL [lindex [split $message \n] 0]"
+        puts "CHECK $check FAIL [lindex [split $message \n] 0]"
         puts $message
         exit 1
     }
@@ -277,7 +285,7 @@ if {[catch {
         }
     }
     lassign [wrapper_ports $pins] names declarations connections
-    set wrapper $check_dir/wrapper_$corner.v
+    set wrapper $check_dir/wrapper_$check.v
     set output [open $wrapper w]
     puts $output "module wrapper ([join $names {, }]);"
     puts $output [join $declarations \n]
@@ -287,8 +295,8 @@ if {[catch {
     read_verilog $wrapper
     link_design wrapper
 
-    set ports [measuring_sdc $::env(CHECK_SDC) $check_dir/model_$corner.sdc model]
-    read_sdc $check_dir/model_$corner.sdc
+    set ports [measuring_sdc $::env(CHECK_SDC) $check_dir/$check.sdc model]
+    read_sdc $check_dir/$check.sdc
     set found [port_figures $ports]
 
     # Insertion delay
@@ -305,7 +313,7 @@ if {[catch {
         dict set found latency_min $clock [expr {$low + [interpolate [tree_path $text $clock min] $slew]}]
         dict set found latency_max $clock [expr {$high + [interpolate [tree_path $text $clock max] $slew]}]
     }
-    write_figures $found $check_dir/model_$corner.tsv
+    write_figures $found $check_dir/$check.tsv
 
     # ========================================================================
     # Comparison
@@ -348,6 +356,9 @@ if {[catch {
                 if {$flat ne $modelled} {
                     lappend failed [list 1e9 "$figure $name: layout $flat, model $modelled"]
                     incr missing
+                } elseif {[regsub {\[[0-9]+\]$} $name {}] in $timed} {
+                    lappend failed [list 1e9 "$figure $name: not timed on either side"]
+                    incr missing
                 }
                 continue
             }
@@ -376,18 +387,31 @@ if {[catch {
             [lindex $most 0] [lindex $most 1] [expr {-[lindex $least 0]}] [lindex $least 1]]
         lappend summary [format "%s %+.1f/%+.1f" $figure [lindex $most 0] [expr {-[lindex $least 0]}]]
     }
+    foreach base $timed {
+        set present 0
+        dict for {figure values} $layout {
+            foreach port [dict keys $values] {
+                if {[regsub {\[[0-9]+\]$} $port {}] eq $base} {
+                    set present 1
+                }
+            }
+        }
+        if {!$present} {
+            error "no port $base among the layout figures"
+        }
+    }
     set failed [lsort -decreasing -real -index 0 $failed]
     foreach entry [lrange $failed 0 19] {
         puts "  [lindex $entry 1]"
     }
     if {[llength $failed]} {
-        puts "CHECK model_$corner FAIL [llength $failed] figures: $optimistic optimistic by more than $optimistic_limit ps,\
+        puts "CHECK $check FAIL [llength $failed] figures: $optimistic optimistic by more than $optimistic_limit ps,\
               $pessimistic pessimistic by more than $pessimistic_limit ps, $missing missing; worst [lindex $failed 0 1]"
         exit 1
     }
-    puts "CHECK model_$corner PASS optimistic/pessimistic worst in ps: [join $summary {, }]"
+    puts "CHECK $check PASS optimistic/pessimistic worst in ps: [join $summary {, }]"
 } message]} {
-    puts "CHECK model_$corner FAIL [lindex [split $message \n] 0]"
+    puts "CHECK $check FAIL [lindex [split $message \n] 0]"
     puts $message
     exit 1
 }

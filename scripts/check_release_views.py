@@ -13,11 +13,20 @@ ROW = re.compile(r"^``(?P<view>[^`]+)``\s+(?P<sha>[0-9a-f]{64})\s*$")
 DATED = ("*DATE",)
 
 
-def tables(record):
-    """Checksum tables of the record: whole views, then views without the date line."""
+def tables(record, section):
+    """Checksum tables of one section: whole views, then views without the date line."""
     found = []
     current = None
-    for line in record.read_text().splitlines():
+    number = None
+    lines = record.read_text().splitlines()
+    for index, line in enumerate(lines):
+        heading = re.match(r"^(\d+) \S", line)
+        if heading and index + 1 < len(lines) and re.match(r"^=+$", lines[index + 1]):
+            number = heading[1]
+            current = None
+            continue
+        if number != section:
+            continue
         if line.startswith("View"):
             current = {}
             found.append(current)
@@ -38,13 +47,15 @@ def digest(path, undated):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--section", required=True, help="section of the record that holds the release")
     parser.add_argument("record", type=pathlib.Path, help="release run record")
     parser.add_argument("views", type=pathlib.Path, help="folder of the rebuilt views")
     arguments = parser.parse_args()
 
-    found = tables(arguments.record)
+    found = tables(arguments.record, arguments.section)
     if len(found) < 2 or not found[0] or not found[1]:
-        print("CHECK release_views FAIL %s has no table of whole views and of undated views" % arguments.record)
+        print("CHECK release_views FAIL section %s of %s has no table of whole views and of undated views"
+              % (arguments.section, arguments.record))
         return 1
     whole, undated = found[0], found[1]
 
