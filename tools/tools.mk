@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk : synthesis, layout and equivalence tool commands
+# tools.mk : synthesis, layout, simulation and equivalence tool commands
 # ============================================================================
 
 THREADS      ?= 8
@@ -7,6 +7,9 @@ SYNTH        := gatesyn
 PNR          := laypnr -threads $(THREADS) -no_splash -exit
 VIEWER       := openroad -no_splash -exit
 STREAMER     := klayout -zz
+
+# Simulation build
+VERILATE     := poppy verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 # Synthesis
 # $(call synthesize,FOLDER,LANES,FILES,DEFINES)
