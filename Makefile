@@ -244,13 +244,13 @@ ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 RESIDUAL := $(BUILD)/residual
 
 check-residual:
-	@scripts/check_residual.sh $(DESIGN) $(RESIDUAL)
+	@env VERILATE="$(VERILATE)" scripts/check_residual.sh $(DESIGN) $(RESIDUAL)
 
 check-residual-fault:
 	@rm -rf $(RESIDUAL)/fault && mkdir -p $(RESIDUAL)/fault
 	@cp -r rtl $(RESIDUAL)/fault/rtl
 	@patch -s -p1 -d $(RESIDUAL)/fault < tests/faults/residual_read_in_write.patch
-	@! scripts/check_residual.sh $(DESIGN) $(RESIDUAL)/fault/work $(RESIDUAL)/fault/rtl > $(RESIDUAL)/fault.log 2>&1
+	@! env VERILATE="$(VERILATE)" scripts/check_residual.sh $(DESIGN) $(RESIDUAL)/fault/work $(RESIDUAL)/fault/rtl > $(RESIDUAL)/fault.log 2>&1
 	@grep -q '^RESIDUAL CHECK FAIL .* popped at level [1-7] in a cycle that writes its residual' $(RESIDUAL)/fault/work/*.log
 	@echo "PASS residual check refuses a lane that pops the set it loads"
 
@@ -409,16 +409,16 @@ $(NETLIST): FORCE
 # Scan shift
 check-scan-shift: $(NETLIST)
 	@$(call verdict,scan_shift,python3 scripts/signoff_scan.py --netlist $(NETLIST) --settings $(SETTINGS) \
-	    --work $(CHECKS)/scan_shift --threads $(THREADS))
+	    --work $(CHECKS)/scan_shift --verilate "$(VERILATE)")
 
 check-scan-shift-fault: $(NETLIST)
 	@mkdir -p $(CHECKS)/fault
 	@python3 tests/scan/break_chain.py scan_input $(NETLIST) $(CHECKS)/fault/scan_input.v
 	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/scan_input.v \
-	    --settings $(SETTINGS) --work $(CHECKS)/fault/scan_input --threads $(THREADS),scan flops on no chain,scan_input)
+	    --settings $(SETTINGS) --work $(CHECKS)/fault/scan_input --verilate "$(VERILATE)",scan flops on no chain,scan_input)
 	@python3 tests/scan/break_chain.py gate_enable $(NETLIST) $(CHECKS)/fault/gate_enable.v
 	@$(call refused,scan_shift,python3 scripts/signoff_scan.py --netlist $(CHECKS)/fault/gate_enable.v \
-	    --settings $(SETTINGS) --work $(CHECKS)/fault/gate_enable --threads $(THREADS),^SCAN FAIL,gate_enable)
+	    --settings $(SETTINGS) --work $(CHECKS)/fault/gate_enable --verilate "$(VERILATE)",^SCAN FAIL,gate_enable)
 
 # Four-state reset
 check-reset-xprop:

@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -216,12 +217,16 @@ def simulate(arguments, top, chains, models):
     work = arguments.work
     sources = [models] + OWN_MODELS + [arguments.netlist, BENCH]
     defines = ["+define+MDET_TOP=%s" % top, "+define+MDET_CHAINS=%d" % len(chains)]
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-             "--top-module", "scan_shift_tb", "-Mdir", os.path.join(work, "obj"),
-             "-j", str(arguments.threads)] + defines + sources
+    build = shlex.split(arguments.verilate) + ["--timescale", "1ns/1ps", "--top-module", "scan_shift_tb",
+                                                "-Mdir", os.path.join(work, "obj")] + defines + sources
     with open(os.path.join(work, "build.log"), "w") as log:
-        if subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            return None, "the bench did not build (%s)" % os.path.join(work, "build.log")
+        try:
+            status = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT).returncode
+        except OSError as error:
+            log.write("%s\n" % error)
+            status = -1
+    if status != 0:
+        return None, "the bench did not build (%s)" % os.path.join(work, "build.log")
 
     plusargs = ["+seed=%d" % arguments.seed]
     for index, (flops, inverted) in sorted(chains.items()):
@@ -248,7 +253,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist with the chains stitched")
     parser.add_argument("--settings", required=True, help="layout settings of the level, with its chains")
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--verilate", required=True, help="simulator build command with its options")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)

@@ -105,9 +105,9 @@ module scan_shift_tb;
   // Scan input n is driven after clock edge n - 1 and taken at edge n; after
   // edge n the output of a chain of length L shows input n - L + 1, inverted
   // once for every inverting stage.
-  // The inputs of every cycle are kept as one word in a single queue. The
-  // simulator (Verilator 5.046) mixes up an unpacked array of queues whose
-  // size is not a power of two, which failed correct chains at six chains.
+  // The inputs of every cycle are kept as one word in a single queue.
+  // Verilator 5.046 mixes up an unpacked array of queues whose size is not
+  // a power of two, which failed correct chains at six chains.
   initial begin
     bit [CHAINS-1:0] sent [$];
     bit bits [CHAINS];

@@ -3,8 +3,11 @@
 # ============================================================================
 ROOT     := $(abspath ../..)
 BUILD    := $(ROOT)/build/lane
-VERILATE := verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style
 ICG      := $(ROOT)/rtl/mdet_icg.v $(ROOT)/tb/models/ICGx2_ASAP7_75t_L.v
+
+# Simulator command
+include $(ROOT)/tools/tools.mk
+.DEFAULT_GOAL := unit
 
 $(shell mkdir -p $(BUILD))
 
