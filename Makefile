@@ -276,6 +276,78 @@ check-residual-proof-fault:
 	@grep -q 'failed assertion .*u_residual_check.residual_read_in_write' $(FORMAL)/fault.log
 	@echo "PASS residual proof refuses a lane that pops the set it loads"
 
+# Gated register properties: no register behind a clock gate is read in the
+# cycle that writes it. The checks (residual, vector, R column and pop queue
+# in tests/unit/) are bound into every run of the level's top bench. Each
+# fault lets one kind of read into the write cycle, and its check must
+# refuse it.
+GATES        := build/gates/$(BLOCK)
+GATES_FORMAL := build/gates/formal
+
+.PHONY: check-gated-reads check-gated-reads-fault check-gated-reads-proof check-gated-reads-proof-fault
+
+check-gated-reads:
+	@env VERILATE="$(VERILATE)" scripts/check_gated_reads.sh $(DESIGN) $(GATES)/top
+
+# $(call gated_fault,NAME)
+gated_fault = rm -rf $(GATES)/fault/$(1) && mkdir -p $(GATES)/fault/$(1) && cp -r rtl $(GATES)/fault/$(1)/rtl \
+              && patch -s -p1 -d $(GATES)/fault/$(1) < tests/faults/$(1)_read_in_write.patch \
+              && ! env VERILATE="$(VERILATE)" scripts/check_gated_reads.sh $(DESIGN) $(GATES)/fault/$(1)/work $(GATES)/fault/$(1)/rtl > $(GATES)/fault/$(1).log 2>&1
+
+check-gated-reads-fault:
+	@$(call gated_fault,vector)
+	@grep -q '^VECTOR CHECK FAIL .* vector read in its load cycle' $(GATES)/fault/vector/work/*.log
+	@grep -q '^GATED VECTOR FAIL' $(GATES)/fault/vector.log
+	@echo "PASS vector check refuses a slot that reads free while its vector waits"
+	@$(call gated_fault,column)
+	@grep -q '^COLUMN CHECK FAIL .* R column read in its write cycle' $(GATES)/fault/column/work/*.log
+	@grep -q '^GATED COLUMN FAIL' $(GATES)/fault/column.log
+	@echo "PASS R column check refuses a column loaded at the other slot's turn start"
+	@$(call gated_fault,queue)
+	@grep -q '^QUEUE CHECK FAIL .* read in its write cycle' $(GATES)/fault/queue/work/*.log
+	@grep -q '^GATED QUEUE FAIL' $(GATES)/fault/queue.log
+	@echo "PASS pop queue check refuses a parent read in the cycle that queues it"
+
+# The vector, R column and pop queue properties proved on one lane by PDR,
+# with every gated register free. The vector proof assumes that a load goes
+# to a slot that reads free, and the dispatch proofs give that at both lane
+# counts, with the lane's lemma that a free slot stays free until loaded.
+# The fault runs use the same faults, and one unpacker fault.
+GATED_PROOFS := vector column queue dispatch dispatch_lanes2
+
+check-gated-reads-proof:
+	@rm -rf $(GATES_FORMAL)/proof && mkdir -p $(GATES_FORMAL)/proof
+	@for task in $(GATED_PROOFS); do \
+	    (cd tests/formal && sby -f -d $(abspath $(GATES_FORMAL))/proof/$$task lane_gates.sby $$task > $(abspath $(GATES_FORMAL))/proof/$$task.log 2>&1) \
+	        || { tail -20 $(GATES_FORMAL)/proof/$$task.log; echo "FAIL $$task proof"; exit 1; }; \
+	    grep -q 'summary: engine_0 (abc pdr) returned PASS' $(GATES_FORMAL)/proof/$$task.log || exit 1; \
+	    grep -q 'DONE (PASS, rc=0)' $(GATES_FORMAL)/proof/$$task.log || exit 1; \
+	    echo "PASS $$task proved by PDR"; \
+	done
+
+# $(call gated_proof_fault,TASK,FILE,PATCH)
+gated_proof_fault = rm -rf $(GATES_FORMAL)/fault/$(1) && mkdir -p $(GATES_FORMAL)/fault/$(1) && cp rtl/$(2) $(GATES_FORMAL)/fault/$(1)/ \
+                    && sed -n '/^---/,$$p' tests/faults/$(3) | patch -s -p2 -d $(GATES_FORMAL)/fault/$(1) \
+                    && ! cmp -s rtl/$(2) $(GATES_FORMAL)/fault/$(1)/$(2) \
+                    && cd tests/formal && ! sby -f -d $(abspath $(GATES_FORMAL))/fault/$(1)/run lane_gates.sby $(1)_fault > $(abspath $(GATES_FORMAL))/fault/$(1).log 2>&1
+
+check-gated-reads-proof-fault:
+	@$(call gated_proof_fault,vector,mdet_lane.v,vector_read_in_write.patch)
+	@grep -q 'failed assertion .*u_vector_check.vector_read_in_write' $(GATES_FORMAL)/fault/vector.log
+	@echo "PASS vector proof refuses a slot that reads free while its vector waits"
+	@cd tests/formal && ! sby -f -d $(abspath $(GATES_FORMAL))/fault/lemma lane_gates.sby lemma_fault > $(abspath $(GATES_FORMAL))/fault/lemma.log 2>&1
+	@grep -q 'failed assertion .*free_slot_stays_free' $(GATES_FORMAL)/fault/lemma.log
+	@echo "PASS free slot lemma refuses a slot that reads free while its vector waits"
+	@$(call gated_proof_fault,column,mdet_lane.v,column_read_in_write.patch)
+	@grep -q 'failed assertion .*u_column_check.column_read_in_write' $(GATES_FORMAL)/fault/column.log
+	@echo "PASS R column proof refuses a column loaded at the other slot's turn start"
+	@$(call gated_proof_fault,queue,mdet_resid.v,queue_read_in_write.patch)
+	@grep -q 'failed assertion .*u_queue_check.queue_read_in_write' $(GATES_FORMAL)/fault/queue.log
+	@echo "PASS pop queue proof refuses a parent read in the cycle that queues it"
+	@$(call gated_proof_fault,dispatch,mdet_unpack.v,dispatch_wrong_side.patch)
+	@grep -q 'failed assertion .*load_into_free_slot' $(GATES_FORMAL)/fault/dispatch.log
+	@echo "PASS dispatch proof refuses an unpacker that loads the other side of a free slot"
+
 # Unit benches of the lane and the enumerator, with the residual check's
 # own fault
 unit:

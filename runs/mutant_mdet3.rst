@@ -196,15 +196,158 @@ lane's swap at each turn end keeps. The property then follows, since a
 write reaches only a loading bank. The fault run leaves the helper out, so
 that the residual property itself must fail.
 
-7 Open items
+7 Vector, R column and pop queue properties
+===========================================
+
+Section 4 found three more gate kinds at which an inverted clock escapes.
+Each now has the residual's property: what the gate writes is never read in
+the cycle in which it is written. A read is counted only where the reader's
+value is used, as section 6 counts a pop below level 0. The design was not
+changed, and all three properties hold (run ``gates-1``).
+
+The table below gives the registers behind each gate, their write enable,
+and every reader with the condition under which its value is used. The
+writes are taken at the gates' own enable pins, outside reset.
+
+=========== ========================= ======================== ========================== ============================================
+Gate kind   Gate                      Registers                Written                    Readers, and when their value is used
+=========== ========================= ======================== ========================== ============================================
+Vector      ``u_vector_icg`` in       ``vector_data``,         at a load into the slot    the root issue of the slot (top y into
+            ``mdet_lane``, one a      ``vector_bslot``,        (``loading``)              stage 1, y[6] into the residual of entry
+            slot                      ``vector_seq``                                      0), the turn start of a new root
+                                                                                          (``boundary`` and ``root_issued``, batch
+                                                                                          slot and entry number), and the slot's
+                                                                                          level-7 record reads (``read_live_q`` and
+                                                                                          ``read_root_q``, y[6:0] into ``data_z``)
+R column    ``u_r_icg`` in            ``r_column``,            at the slot's turn start   enumerator stage 1 for a survivor of the
+            ``mdet_lane``, one a      ``r_diag``               and at its root issue      slot (column), stage 3 for a survivor or
+            slot                                                                          root of the slot (diagonal), and the record
+                                                                                          path's products (``read_live_q``) above
+                                                                                          level 0
+Pop queue   ``g_queue[c].u_icg`` in   ``entry_valid``,         at phase c of the slot's   the parent read of an active turn at its
+            ``mdet_resid``, 12 a      ``entry_parent``,        turn, whether pop c is     step of the access schedule
+            record path               ``entry_symbol``,        valid or not               (``read_slot`` and ``turn_active``,
+                                      ``entry_dist``                                      ``read_index`` equal to c)
+=========== ========================= ======================== ========================== ============================================
+
+A slot reads free only while it is idle or at level 0 and holds no vector
+that waits for its root or is still read (``vector_valid``), and every
+vector reader needs such a vector. The column address path also passes the
+batch slot, but it takes ``load_bslot`` itself in a load cycle and never
+reads the register then. The vector property therefore rests on the
+unpacker loading only a slot that reads free. The turn-start write of an R
+column falls where stage 1 and stage 3 carry only the other slot's work
+and the record path reads nothing. A root issue comes only while the slot
+is idle or at level 0, where neither stage carries work of the slot and
+the record path's products are never used. Such a level-0 product is counted
+apart and not as a read, because a root issue may overwrite the column
+then. The pop queue property holds by construction, since the write of
+entry c at phase c and its read at a later step of the schedule (step 1,
+2, 3, 5, 7 and so on up to 20) are both functions of the turn phase.
+
+Every property has reads in the cycle right after a write (a root issue
+after its load, the turn's first survivor in stage 1 after a turn start,
+entries 0 to 2 of the queue),
+so any change that moves a read one cycle earlier breaks it. The faults
+below do this.
+
+The checks and the proofs were run with the commands below, the simulation
+builds at four jobs.
+
+.. code-block:: sh
+
+    make -C tests/unit sorter enum enum-fault lane BUILD=$PWD/build/gates/unit THREADS=4
+    make check-gated-reads             BLOCK=mdet3 THREADS=4
+    make check-gated-reads             BLOCK=mdet  THREADS=4
+    make check-gated-reads-fault       BLOCK=mdet3 THREADS=4
+    make check-gated-reads-fault       BLOCK=mdet  THREADS=4
+    make check-gated-reads-proof
+    make check-gated-reads-proof-fault
+
+The table below gives the reads and writes that each check counted. No
+read fell in a write cycle in any run, at either level, and every check
+instance saw reads and writes over the 12 runs.
+
+=========== ============================== ==================== ====================
+Property    Lane bench, two runs           ``mdet3``, 12 runs   ``mdet``, 12 runs
+            (reads / writes)               (reads / writes)     (reads / writes)
+=========== ============================== ==================== ====================
+Residual    91,452 / 77,570 and            202,190 / 172,015    195,510 / 166,281
+            90,697 / 76,923
+Vector      8,344 / 1,262 and              19,301 / 3,005       18,807 / 2,865
+            8,291 / 1,254
+R column    138,876 / 11,375 and           306,821 / 33,347     296,848 / 29,025
+            137,732 / 11,291
+Pop queue   121,152 / 121,345 and          265,733 / 362,316    257,171 / 312,784
+            120,204 / 120,426
+=========== ============================== ==================== ====================
+
+The residual counts equal those of section 6. The further counts of the
+top bench runs are as follows.
+
+================================================ =========== ===========
+Count over 12 runs                               ``mdet3``   ``mdet``
+================================================ =========== ===========
+Vector reads in the cycle after a load           2,031       2,205
+Loads into a slot that does not read free        0           0
+R column reads in the cycle after a write        19,547      18,867
+Level-0 products in an R column write cycle      860         1,370
+Pop queue reads in the cycle after a write       66,717      64,498
+================================================ =========== ===========
+
+The proofs take one lane with the turn timer of the unpacker, a reset in
+the first cycle and free inputs after it. Every register behind a clock
+gate is cut out and read as a free value in each cycle, so a proof holds
+for any content and any enable. The vector proof assumes a load only into
+a slot that reads free. Two more proofs give that assumption: the unpacker
+loads a slot only if it read free in the cycle before, out of reset, and
+was not loaded then (three and two lanes), and the lane keeps such a slot
+free until it is loaded. All were proved by PDR, the three properties in
+2 s or less each and the whole target in 7 s.
+
+Each fault is a patch applied to a copy of the RTL. The table below gives
+the reads in a write cycle that the simulation checks counted over the 12
+runs, and the step of each counterexample.
+
+=============== ========================================= ======================== ===================
+Check           Fault                                     Simulation check,        Proof on one lane
+                                                          ``mdet3`` and ``mdet``
+=============== ========================================= ======================== ===================
+Vector          a slot reads free while its vector waits  13 and 10                step 3
+                (``slot_free`` without ``vector_valid``)
+Free slot lemma the same lane                             not run                  step 26
+R column        an R column also loads at the other       11,604 and 11,917        step 14
+                slot's turn start
+Pop queue       parent reads of pops 0 and 1 swapped      3,783 and 3,602          step 27
+Dispatch        the unpacker loads the other side of the  not run                  step 10
+                slot that it found free
+=============== ========================================= ======================== ===================
+
+The first fault is refused by the R column check too (51 and 35 reads),
+since a slot loaded again after its root issue issues a second root within
+the same turn, whose column write meets stage 3 of the first. The first
+three faults also fail 11, 10 and 11 of the 12 bench runs at ``mdet3``.
+
+8 Open items
 ============
 
 - Mutant 9 at ``mdet3`` survives and will survive any bench, now with the
   proof above as its cover. The same holds for an inverted clock at any
   residual, vector, R column or pop queue clock gate, so a later draw may
-  leave another such survivor. The vector, R column and pop queue
-  registers have no property of their own.
-- The proof covers one lane with free inputs. It says nothing about
-  ``scan_en`` high, where every gate is open.
+  leave another such survivor, which section 7 then covers.
+- The proofs cover one lane with free inputs, the turn timer aside. They
+  say nothing about ``scan_en`` high, where every gate is open.
+- The vector proof rests on the unpacker's dispatch and the lane's free
+  slot lemma, which are proved apart. Their joining into one statement at
+  the top is an argument, and the bench runs check the assumption itself.
+- The writes are taken at the gates' enable pins, but the readers are
+  listed by hand in each check. A reader added to the RTL is not checked
+  until its check lists it, and a use of level-0 products would need the R
+  column check to count them as reads.
+- The residual proof's cell stand-in loads every gated register in every
+  cycle, which does not cover a register that holds. A scratch run of the
+  same proof with the gated registers cut, as in section 7, also succeeds
+  by k-induction at depth 3.
+- CI runs the top bench checks at ``mdet3`` only, as for the residual.
 - The scratch monitor of section 3 and its cell model are not part of the
   bench; the check of section 6 covers the same counts.

@@ -23,8 +23,9 @@ step() {
     cat "build/ci/$name.result"
 }
 
-# Function checks from the sources, at both levels, the unit benches and
-# the residual property in simulation and by proof, with their faults
+# Function checks from the sources, at both levels, the unit benches, and
+# the residual and other gated register properties in simulation and by
+# proof, with their faults
 function_group() {
     step function              signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
     step function-mdet3        signoff run signoff/mdet3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-mdet3
@@ -33,6 +34,10 @@ function_group() {
     step residual-fault-mdet3  make check-residual-fault BLOCK=mdet3
     step residual-proof        make check-residual-proof
     step residual-proof-fault  make check-residual-proof-fault
+    step gated-mdet3           make check-gated-reads BLOCK=mdet3
+    step gated-fault-mdet3     make check-gated-reads-fault BLOCK=mdet3
+    step gated-proof           make check-gated-reads-proof
+    step gated-proof-fault     make check-gated-reads-proof-fault
 }
 
 # Flow through global placement, with its own checks, at both levels, and
@@ -67,6 +72,6 @@ for result in build/ci/*.result; do
         tail -40 "build/ci/$name.log"
     fi
 done
-expected=19
+expected=23
 echo "$passed passed, $failed failed, of $expected steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

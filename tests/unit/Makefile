@@ -43,18 +43,24 @@ enum-fault: enum
 	grep -q "^RESIDUAL CHECK FAIL .* 1 reads in a write cycle" $(BUILD)/enum_fault.log
 	@echo "PASS residual check refuses a pop in the write cycle of its set"
 
+# The vector, R column and pop queue checks are bound in the lane bench too,
+# and each of its runs must give four PASS reports (two pop queues).
+LANE_CHECKS := lane_vector_check.sv lane_column_check.sv resid_queue_check.sv
+
 # Random power-up state and unknowns, so that a register judged before its
 # valid bit shows. The second run resets the lane in mid-traffic.
 lane:
 	mkdir -p $(BUILD)/cases
 	python3 lane_cases.py $(BUILD)/cases $(SEED) $(BATCHES)
-	$(VERILATE) --x-initial unique --x-assign unique --top-module lane_tb -Mdir $(BUILD)/lane lane_tb.sv enum_residual_check.sv $(RTL_LANE)
+	$(VERILATE) --x-initial unique --x-assign unique --top-module lane_tb -Mdir $(BUILD)/lane lane_tb.sv enum_residual_check.sv $(LANE_CHECKS) $(RTL_LANE)
 	$(BUILD)/lane/Vlane_tb +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases +batches=$(BATCHES) | tee $(BUILD)/lane.log
 	grep -q "^UNIT PASS" $(BUILD)/lane.log
 	grep -q "^RESIDUAL CHECK PASS" $(BUILD)/lane.log
+	test $$(grep -c "^\(VECTOR\|COLUMN\|QUEUE\) CHECK PASS" $(BUILD)/lane.log) -eq 4
 	$(BUILD)/lane/Vlane_tb +verilator+rand+reset+2 +verilator+seed+$(SEED) +cases=$(BUILD)/cases +batches=$(BATCHES) +reset_at=2345 | tee $(BUILD)/lane_reset.log
 	grep -q "^UNIT PASS" $(BUILD)/lane_reset.log
 	grep -q "^RESIDUAL CHECK PASS" $(BUILD)/lane_reset.log
+	test $$(grep -c "^\(VECTOR\|COLUMN\|QUEUE\) CHECK PASS" $(BUILD)/lane_reset.log) -eq 4
 
 # Shared units, each against its own hand-worked cases
 SHARED := $(ROOT)/rtl/mdet_sync.v $(ROOT)/rtl/mdet_rst_sync.v $(ROOT)/tb/models/AO22x1_ASAP7_75t_L.v

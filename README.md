@@ -73,7 +73,10 @@ Open or weak at `mdet3`:
   (`make check-residual`, `make unit`) and proved on one lane by
   k-induction (`make check-residual-proof`), each refusing its fault. An
   inverted clock at a vector, R column or pop queue gate would survive the
-  same way, and those registers have no property of their own.
+  same way. Those registers have the same property, checked over all bench
+  runs at both levels and in the lane bench (`make check-gated-reads`,
+  `make unit`) and proved on one lane by PDR (`make
+  check-gated-reads-proof`), each refusing its fault.
 - Timing models: the Liberty views cover the functional mode only, at SS
   and FF; `scan_en` and `test_mode` have no arcs, and there is no shift-mode
   or TT model. The kit has one set of RC rules, so the rcmax and rcmin
@@ -127,8 +130,9 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the unit benches, the residual property over the bench runs and by
-proof with their faults, and beside them the flow through placement of
+levels, the unit benches, the residual and other gated register
+properties over the bench runs and by proof with their faults, and beside
+them the flow through placement of
 each level, the equivalence proof of each placed netlist against the RTL,
 `signoff run --early` on each placed DEF, the floorplan check with its
 faults, and `make check-release-views` (`scripts/ci.sh`). Every target
@@ -145,7 +149,7 @@ only its SIGNOFF PASS signs the block off. Synthesis, place and route,
 simulation and equivalence use the tools listed in `tools/README.rst`,
 which holds everything specific to them. The layout scripts in `flow/` use
 OpenROAD commands. The residual proof runs in SBY on Z3, and its fault on
-Yices.
+Yices. The other gated register proofs and their faults run on ABC's PDR.
 
 ## Contents
 
@@ -155,7 +159,7 @@ Yices.
 | `rtl/` | Verilog, one module a file; `rtl/models/` the SRAM's behavioural model |
 | `tb/` | top-level testbench and the clock-gate cell model |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | test inputs (`cases/`), unit benches (`unit/`), the residual proof (`formal/`), deliberate faults (`faults/`), scan and reset benches |
+| `tests/` | test inputs (`cases/`), unit benches (`unit/`), the gated register proofs (`formal/`), deliberate faults (`faults/`), scan and reset benches |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/`, `scripts/`, `tools/` | layout scripts, own checks, tool layer |
 | `signoff/` | sign-off configuration, locked limits, open items |
