@@ -181,7 +181,7 @@ Top bench, 12 runs                  ``mdet3``: 202,190 reads and 172,015        
 (``make check-residual``)           writes; ``mdet``: 195,510 and 166,281;         loads, caught in every lane
                                     none in the same set and cycle
 Proof on one lane                   proved by k-induction at depth 3, with         the same lane without the helper
-(``make check-residual-proof``)     the bank permutation as helper                 invariant: counterexample at step 17
+(``make check-residual-proof``)     the bank permutation as helper                 invariant: counterexample at step 6
                                     invariant, 5 s
 =================================== ============================================== ==============================================
 
@@ -190,7 +190,9 @@ every enumerator and counts reads and writes, so a run that exercises
 neither is reported as idle and not as a pass. Its write counts equal the
 scratch monitor's of section 3. The proof takes one lane with every input
 free after a reset in the first cycle, the SRAM read data free in every
-cycle and each gated clock as the clock itself. Its helper states that the
+cycle and every register behind a clock gate cut out and read as a free
+value in each cycle, so that it holds for any content and any enable.
+Its helper states that the
 popping bank and the two loading banks are three different sets, which the
 lane's swap at each turn end keeps. The property then follows, since a
 write reaches only a loading bank. The fault run leaves the helper out, so
@@ -344,10 +346,11 @@ three faults also fail 11, 10 and 11 of the 12 bench runs at ``mdet3``.
   listed by hand in each check. A reader added to the RTL is not checked
   until its check lists it, and a use of level-0 products would need the R
   column check to count them as reads.
-- The residual proof's cell stand-in loads every gated register in every
-  cycle, which does not cover a register that holds. A scratch run of the
-  same proof with the gated registers cut, as in section 7, also succeeds
-  by k-induction at depth 3.
+- The residual proof first took each gated clock as the clock itself,
+  which loads every gated register in every cycle and does not cover a
+  register that holds. It now cuts the gated registers as the proofs of
+  section 7 do, and still succeeds by k-induction at depth 3; its fault
+  run now fails at step 6 where it failed at step 17.
 - CI runs the top bench checks at ``mdet3`` only, as for the residual.
 - The scratch monitor of section 3 and its cell model are not part of the
   bench; the check of section 6 covers the same counts.

@@ -1,17 +1,14 @@
 // ============================================================================
 // formal_cells.v : stand-ins for the clock gate cell and the SRAM macro
 // ============================================================================
-// The proof runs on one global clock, so a gated clock is the clock itself
-// (every register may load in any cycle, which covers every enable), and
-// the SRAM's read data is free in every cycle.
+// The clock gate is read as a black box, so that the proofs can cut out
+// the registers behind it, and the SRAM's read data is free in every cycle.
 module ICGx2_ASAP7_75t_L (
   output GCLK,
   input  ENA,
   input  SE,
   input  CLK
 );
-
-  assign GCLK = CLK;
 
 endmodule
 
