@@ -237,23 +237,6 @@ signoff-early: $(BUILD)/4_place.odb
 
 ci-flow: place equivalence signoff-early check-floorplan check-floorplan-fault
 
-# Residual property: a parent set is never popped in a cycle that writes its
-# residual (tests/unit/enum_residual_check.sv, bound to every enumerator),
-# over every run of the level's top bench. The fault is a lane that pops the
-# set it loads, which the property must refuse.
-RESIDUAL := $(BUILD)/residual
-
-check-residual:
-	@env VERILATE="$(VERILATE)" scripts/check_residual.sh $(DESIGN) $(RESIDUAL)
-
-check-residual-fault:
-	@rm -rf $(RESIDUAL)/fault && mkdir -p $(RESIDUAL)/fault
-	@cp -r rtl $(RESIDUAL)/fault/rtl
-	@patch -s -p1 -d $(RESIDUAL)/fault < tests/faults/residual_read_in_write.patch
-	@! env VERILATE="$(VERILATE)" scripts/check_residual.sh $(DESIGN) $(RESIDUAL)/fault/work $(RESIDUAL)/fault/rtl > $(RESIDUAL)/fault.log 2>&1
-	@grep -q '^RESIDUAL CHECK FAIL .* popped at level [1-7] in a cycle that writes its residual' $(RESIDUAL)/fault/work/*.log
-	@echo "PASS residual check refuses a lane that pops the set it loads"
-
 # The same property proved on one lane by k-induction (depth 3), with the
 # bank permutation as its helper invariant. The fault run drops the helper
 # and must find a read in a write cycle on the lane that pops the set it
@@ -294,7 +277,17 @@ gated_fault = rm -rf $(GATES)/fault/$(1) && mkdir -p $(GATES)/fault/$(1) && cp -
               && patch -s -p1 -d $(GATES)/fault/$(1) < tests/faults/$(1)_read_in_write.patch \
               && ! env VERILATE="$(VERILATE)" scripts/check_gated_reads.sh $(DESIGN) $(GATES)/fault/$(1)/work $(GATES)/fault/$(1)/rtl > $(GATES)/fault/$(1).log 2>&1
 
-check-gated-reads-fault:
+# The residual property is one of the four, and its targets run the same
+# bench.
+check-residual: check-gated-reads
+
+check-residual-fault:
+	@$(call gated_fault,residual)
+	@grep -q '^RESIDUAL CHECK FAIL .* popped at level [1-7] in a cycle that writes its residual' $(GATES)/fault/residual/work/*.log
+	@grep -q '^GATED RESIDUAL FAIL' $(GATES)/fault/residual.log
+	@echo "PASS residual check refuses a lane that pops the set it loads"
+
+check-gated-reads-fault: check-residual-fault
 	@$(call gated_fault,vector)
 	@grep -q '^VECTOR CHECK FAIL .* vector read in its load cycle' $(GATES)/fault/vector/work/*.log
 	@grep -q '^GATED VECTOR FAIL' $(GATES)/fault/vector.log

@@ -30,8 +30,6 @@ function_group() {
     step function              signoff run signoff/mdet.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
     step function-mdet3        signoff run signoff/mdet3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-mdet3
     step unit                  make unit
-    step residual-mdet3        make check-residual BLOCK=mdet3
-    step residual-fault-mdet3  make check-residual-fault BLOCK=mdet3
     step residual-proof        make check-residual-proof
     step residual-proof-fault  make check-residual-proof-fault
     step gated-mdet3           make check-gated-reads BLOCK=mdet3
@@ -72,6 +70,6 @@ for result in build/ci/*.result; do
         tail -40 "build/ci/$name.log"
     fi
 done
-expected=23
+expected=21
 echo "$passed passed, $failed failed, of $expected steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
