@@ -351,6 +351,7 @@ three faults also fail 11, 10 and 11 of the 12 bench runs at ``mdet3``.
   register that holds. It now cuts the gated registers as the proofs of
   section 7 do, and still succeeds by k-induction at depth 3; its fault
   run now fails at step 6 where it failed at step 17.
-- CI runs the top bench checks at ``mdet3`` only, as for the residual.
+- CI runs the top bench checks at both levels, and their faults at
+  ``mdet3`` only.
 - The scratch monitor of section 3 and its cell model are not part of the
   bench; the check of section 6 covers the same counts.

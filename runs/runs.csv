@@ -50,3 +50,6 @@ handoff-mdet3,2026-12-25,3,hand-off checks and faults at mdet3 (pass),149006,371
 residual-1,2026-12-26,3,residual property in unit benches and 12 bench runs at both levels and proved on one lane (pass; faults refused),,,,,,,,,mutant_mdet3.rst
 release-1.1,2026-12-26,3,make release BLOCK=mdet3 from a clean checkout of 6a75cd0 (RELEASE PASS),149006,37130,25066,47.4,0.0,8.4,0,0,release.rst
 drc-mdet3,2026-12-26,3,drc seeds 1 to 14 on the release layout (504 of 651 windows over 15 draws; 0 judged markers),149006,37130,25066,,,,,0,drc_coverage.rst
+handoff-shift-1,2026-12-26,3,shift-mode models of the release 1.1 layout checked against flat shift timing at SS and FF (pass; functional model refused),149006,37130,25066,,,,,,release.rst
+simulator-1,2026-12-26,3,unit benches residual check and scan shift under Verilator and the team's simulator (same verdicts),,,,,,,,,simulator.rst
+gates-1,2026-12-26,3,vector R column and pop queue properties in the lane bench and 12 bench runs at both levels and proved on one lane (pass; faults refused),,,,,,,,,mutant_mdet3.rst

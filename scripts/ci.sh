@@ -32,6 +32,7 @@ function_group() {
     step unit                  make unit
     step residual-proof        make check-residual-proof
     step residual-proof-fault  make check-residual-proof-fault
+    step gated-mdet            make check-gated-reads BLOCK=mdet
     step gated-mdet3           make check-gated-reads BLOCK=mdet3
     step gated-fault-mdet3     make check-gated-reads-fault BLOCK=mdet3
     step gated-proof           make check-gated-reads-proof
@@ -70,6 +71,6 @@ for result in build/ci/*.result; do
         tail -40 "build/ci/$name.log"
     fi
 done
-expected=21
+expected=22
 echo "$passed passed, $failed failed, of $expected steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
