@@ -206,3 +206,37 @@ RV-11  Mutant 9 at ``mdet3`` (an inverted clock at  minor    None in the design:
                                                              runs, and proved on one lane by              section 6)
                                                              k-induction; the survivor stays listed
 ====== ============================================ ======== ============================================ ==========================================
+
+7 Review of release 1.1
+=======================
+
+Release 1.1 was reviewed as a chip team would take it, from a clean
+checkout with the locked limits beside it. The table gives each finding
+with its fix and the test or run that covers it.
+
+====== ============================================ ======== ============================================ ==========================================
+ID     Failing case                                 Severity Fix                                          Cover
+====== ============================================ ======== ============================================ ==========================================
+RV-12  The chip times its scan chains at 100 MHz    serious  ``mdet3_shift_SS.lib`` and                   ``make check-model BLOCK=mdet3`` and
+       from the shift constraints and the models,            ``mdet3_shift_FF.lib`` are written from the  ``check-model-fault`` (run
+       which hold functional-mode arcs only, so              final layout with the shift constraints,     ``release-1.2``); integration notes,
+       hold across the boundary at FF is unchecked           one session a corner; at most 1.5 ps         sections 10.1 and 10.5
+                                                             optimistic and 14.3 ps pessimistic against
+                                                             flat shift timing, every scan port timed;
+                                                             the functional model is refused in their
+                                                             place (``rst_n`` setup 620 ps optimistic)
+RV-13  Unit benches, the residual check and the     minor    The team's simulator builds every one of     ``make unit``, ``make check-residual``,
+       scan shift build on an open simulator                 them through its command in the tool layer,  ``make check-scan-shift`` and their
+       without a recorded reason                             with the same verdicts and residual counts;  faults under both tools (run
+                                                             it failed at no step, so no step keeps the   ``simulator-1``, run record on the
+                                                             open tool                                    simulation steps, section 3)
+RV-14  An inverted clock at a vector, R column or   minor    None in the design: no register behind these ``make check-gated-reads`` (both levels),
+       pop queue gate escapes every bench as                 gates is read in its write cycle; checked in ``make unit``, ``make
+       mutant 9 does, and those registers had no             the lane bench and over the 12 top bench     check-gated-reads-proof`` and their faults
+       property of their own                                 runs, and proved on one lane by PDR with     (run ``gates-1``, mutant record,
+                                                             the unpacker's dispatch proved too           section 7)
+RV-15  The residual check script opens with a       minor    The banner stays and each note moved beside  reading of the gated reads script
+       usage line and a summary of its steps                 the lines that it concerns; the script was
+                                                             then folded into the gated reads check,
+                                                             which opens the same way
+====== ============================================ ======== ============================================ ==========================================

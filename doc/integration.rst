@@ -10,7 +10,7 @@ mdet and mdet3 integration notes
 detector lanes and four 64x256 SRAMs. It takes a 983.04 MHz core clock and
 a 400 MHz AHB-Lite clock, and has its pins on the west and north edges. The
 figures in sections 1 to 9 come from the final layout of release 1.0 and
-name the run that made them (``runs/runs.csv``). ``mdet3``, release 1.1, is
+name the run that made them (``runs/runs.csv``). ``mdet3``, release 1.2, is
 the same detector with three lanes and six SRAMs; section 10 gives its
 views, outline, clocks, test, power and throughput in full, and refers to
 sections 1 to 9 only where the two macros are the same.
@@ -243,57 +243,66 @@ delivered. Power leaves out glitches.
 
 ``mdet3`` is the same detector with three lanes and six 64x256 SRAMs. It is
 the block at the specification's planned lane count and is delivered as
-release 1.1. Its ports, formats, registers, resets, clocks and port budgets
+release 1.2. Its ports, formats, registers, resets, clocks and port budgets
 are those of ``mdet`` (sections 3 to 5), except for the scan ports, which
 are six bits wide. The figures below come from the final layout of release
 1.1 (run ``release-1.1``), which is the layout of run ``signoff-mdet3-2``
-rebuilt byte for byte from a clean checkout.
+rebuilt byte for byte from a clean checkout. Release 1.2 (run
+``release-1.2``) rebuilt the same layout again and adds the shift-mode
+models, whose figures name that run.
 
 10.1 Views
 ----------
 
-``make handoff BLOCK=mdet3`` builds the nine views of section 1 into
-``build/mdet3/handoff/``, each named ``mdet3`` (GDS top cell, LEF macro,
-Liberty cell, netlist module and the constraints' design). They are made
-the same way as ``mdet``'s, one tool session for each corner, and the table
-below gives their corners.
+``make handoff BLOCK=mdet3`` builds the nine views of section 1 and two
+shift-mode timing models into ``build/mdet3/handoff/``, each named
+``mdet3`` (GDS top cell, LEF macro, Liberty cell, netlist module and the
+constraints' design). They are made the same way as ``mdet``'s, one tool
+session for each corner and mode, and the table below gives their corners.
+The shift models are new in release 1.2 and are written from the same
+layout as release 1.1's views, which are unchanged.
 
-==================== ============================== =============================================
-View                 Corner or mode                 Notes
-==================== ============================== =============================================
-``mdet3.gds``        layout                         die 207.090 x 308.610 um
-``mdet3.lef``        abstract                       the same outline, pins of section 10.2
-``mdet3.v``          final netlist                  six scan chains, without tap, fill and decap
-``mdet3_SS.lib``     SS, 0.63 V, 100 C              functional mode, with ``mdet3_rcmax.spef``
-``mdet3_FF.lib``     FF, 0.77 V, 0 C                functional mode, with ``mdet3_rcmin.spef``
-``mdet3_rcmax.spef`` slow corner                    the kit's one set of RC rules
-``mdet3_rcmin.spef`` fast corner                    equal to ``mdet3_rcmax.spef``
-``mdet3_func.sdc``   functional mode                ``clk`` and ``hclk``
-``mdet3_shift.sdc``  scan shift mode                both clocks at 100 MHz
-==================== ============================== =============================================
+====================== ================= ============================================
+View                   Corner or mode    Notes
+====================== ================= ============================================
+``mdet3.gds``          layout            die 207.090 x 308.610 um
+``mdet3.lef``          abstract          the same outline, pins of section 10.2
+``mdet3.v``            final netlist     six scan chains, without tap, fill and decap
+``mdet3_SS.lib``       SS, 0.63 V, 100 C functional mode, with ``mdet3_rcmax.spef``
+``mdet3_FF.lib``       FF, 0.77 V, 0 C   functional mode, with ``mdet3_rcmin.spef``
+``mdet3_shift_SS.lib`` SS, 0.63 V, 100 C scan shift mode, with ``mdet3_rcmax.spef``
+``mdet3_shift_FF.lib`` FF, 0.77 V, 0 C   scan shift mode, with ``mdet3_rcmin.spef``
+``mdet3_rcmax.spef``   slow corner       the kit's one set of RC rules
+``mdet3_rcmin.spef``   fast corner       equal to ``mdet3_rcmax.spef``
+``mdet3_func.sdc``     functional mode   ``clk`` and ``hclk``
+``mdet3_shift.sdc``    scan shift mode   both clocks at 100 MHz
+====================== ================= ============================================
 
 ``make check-model BLOCK=mdet3`` compares each model with flat timing of
-the final layout, with the same limits as for ``mdet`` (at most 3 ps
-optimistic and 15 ps pessimistic). The table below gives the worst
-difference of each figure (run ``release-1.1``). A positive figure is the
-model's error in the stated direction, a negative one an error in the
+the final layout in its own mode, with the same limits as for ``mdet`` (at
+most 3 ps optimistic and 15 ps pessimistic). A shift model must also time
+every ``scan_in`` and ``scan_out`` bit, and the functional model is refused
+in its place, since it takes ``rst_n`` and ``hresetn`` through their
+synchronizers and misses their setup under ``test_mode`` by up to 620 ps.
+The table below gives the worst difference of each figure as optimistic /
+pessimistic (run ``release-1.2``). A negative figure is an error in the
 other direction.
 
-==================== ========================= =========================
-Figure               SS optimistic/pessimistic FF optimistic/pessimistic
-==================== ========================= =========================
-Setup                +0.2 / +14.3 ps           +0.2 / +9.3 ps
-Hold                 +1.4 / +2.0 ps            +1.5 / +1.7 ps
-Clock to output, max -0.0 / +0.7 ps            -0.2 / +0.6 ps
-Clock to output, min +0.2 / +0.4 ps            +0.2 / +0.3 ps
-Insertion, earliest  -0.2 / +1.0 ps            +0.3 / +0.5 ps
-Insertion, latest    -0.2 / +0.2 ps            -0.2 / +0.2 ps
-==================== ========================= =========================
+================== ============= ============= ============== ============== ============= =============
+Model              Setup         Hold          Output, max    Output, min    Insertion,    Insertion,
+                                                                             earliest      latest
+================== ============= ============= ============== ============== ============= =============
+func, SS           +0.2 / +14.3  +1.4 / +2.0   -0.0 / +0.7    +0.2 / +0.4    -0.2 / +1.0   -0.2 / +0.2
+func, FF           +0.2 / +9.3   +1.5 / +1.7   -0.2 / +0.6    +0.2 / +0.3    +0.3 / +0.5   -0.2 / +0.2
+shift, SS          +0.4 / +14.3  +1.4 / +2.0   -0.0 / +0.7    +0.2 / +0.4    -0.2 / +1.0   -0.2 / +0.2
+shift, FF          +0.2 / +9.3   +1.5 / +1.7   -0.2 / +0.6    +0.2 / +0.3    +0.3 / +0.5   -0.2 / +0.2
+================== ============= ============= ============== ============== ============= =============
 
 The models are therefore at most 1.5 ps optimistic (hold at FF) and 14.3
-ps pessimistic (setup at SS). As for ``mdet``, they hold no arc for
-``scan_en`` and ``test_mode``, there is no shift-mode or TT model, and the
-two SPEF files are equal because the kit has one set of RC rules.
+ps pessimistic (setup at SS), in either mode. Each mode holds ``scan_en``
+and ``test_mode`` constant, so no model has an arc for them, there is no TT
+model, and the two SPEF files are equal because the kit has one set of RC
+rules.
 ``make check-lef`` and ``make check-sdc`` pass on the abstract and both
 SDC files, and each check refuses its fault.
 
@@ -403,7 +412,40 @@ Chain  Clock  Flops
 ====== ====== ========
 
 The modes, the test enable of the clock gates and the reset bypass are
-those of section 6.
+those of section 6. In shift mode both clocks run at 100 MHz, and the
+shift constraints give the scan ports the budgets below, counted from the
+register nearest the mean clock arrival as in section 4. The stream and
+AHB-Lite ports keep their functional budgets of section 10.4.
+
+================= ====== ============= =============== ===============
+Ports             Clock  Clock period  Delay, max      Delay, min
+================= ====== ============= =============== ===============
+``scan_in[0:4]``  clk    10,000 ps     5,000 ps        0 ps
+``scan_in[5]``    hclk   10,000 ps     5,000 ps        0 ps
+``scan_out[0:4]`` clk    10,000 ps     5,000 ps        0 ps
+``scan_out[5]``   hclk   10,000 ps     5,000 ps        0 ps
+================= ====== ============= =============== ===============
+
+The shift models carry the macro's own side of these paths, which the
+chip times against its scan flops. The table below gives the figures of
+the models at the clock pin, over the chains of each clock (run
+``release-1.2``). A negative setup means that the data may arrive after the
+clock edge at the pin, because the macro's clock tree delays the capture.
+
+===================================== ======================= =======================
+Figure                                SS                      FF
+===================================== ======================= =======================
+Setup, ``scan_in[0:4]``               -110.5 to -74.1 ps      -79.3 to -63.8 ps
+Hold, ``scan_in[0:4]``                160.8 to 195.7 ps       114.3 to 129.4 ps
+Setup / hold, ``scan_in[5]``          26.3 / 31.1 ps          6.2 / 24.1 ps
+Clock to output, ``scan_out[0:4]``    349.7 to 473.3 ps       207.8 to 276.7 ps
+Clock to output, ``scan_out[5]``      201.9 to 235.4 ps       111.6 to 129.5 ps
+===================================== ======================= =======================
+
+The hold figures bind at chip level. The chip's flop that drives
+``scan_in[0:4]`` must keep its data for 195.7 ps after the edge at the
+macro's clock pin at SS, and for 129.4 ps at FF. Unless the chip clocks
+that flop later than the macro, this takes hold buffers on the chip's side.
 
 10.6 Power
 ----------

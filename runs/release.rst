@@ -229,3 +229,89 @@ View, no date        sha256
 
 Release 1.0's views are unchanged by release 1.1: ``make
 check-release-views`` matched all nine after the release's changes.
+
+6 Run release-1.2: release 1.2
+==============================
+
+Release 1.2 keeps the layout of release 1.1 and adds timing models of the
+scan shift mode. A fresh clone of commit 33ef040, with an empty ``HOME``,
+no build folder and the locked limits beside it, ran
+
+::
+
+    make release BLOCK=mdet3
+
+in 1 hour 59 minutes. It rebuilt every stage from synthesis to the GDS,
+the eleven views and the pictures, then ran sign-off with the release
+bars, the project's own checks, and the hand-off checks with their faults,
+the shift models included. The release target then checked the views
+against section 5. The lines below are taken from its log.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS mdet3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CHECK scan_shift PASS chains 7392/7392/7392/7392/7392/166 of 37126 scan flops shift through
+    CHECK sorter_loop PASS setup SS/hold SS/hold FF slack in ps: lane 0 144.9/60.6/24.9, lane 1 144.6/60.7/25.2, lane 2 150.2/57.7/23.3
+    OWN CHECKS PASS
+    CHECK model_SS PASS optimistic/pessimistic worst in ps: setup +0.2/+14.3, hold +1.4/+2.0, output_max -0.0/+0.7, output_min +0.2/+0.4, latency_min -0.2/+1.0, latency_max -0.2/+0.2
+    CHECK model_FF PASS optimistic/pessimistic worst in ps: setup +0.2/+9.3, hold +1.5/+1.7, output_max -0.2/+0.6, output_min +0.2/+0.3, latency_min +0.3/+0.5, latency_max -0.2/+0.2
+    CHECK model_shift_SS PASS optimistic/pessimistic worst in ps: setup +0.4/+14.3, hold +1.4/+2.0, output_max -0.0/+0.7, output_min +0.2/+0.4, latency_min -0.2/+1.0, latency_max -0.2/+0.2
+    CHECK model_shift_FF PASS optimistic/pessimistic worst in ps: setup +0.2/+9.3, hold +1.5/+1.7, output_max -0.2/+0.6, output_min +0.2/+0.3, latency_min +0.3/+0.5, latency_max -0.2/+0.2
+    PASS model_SS check refuses the fault: figures: [1-9][0-9]* optimistic
+    PASS model_shift_SS check refuses the fault: setup rst_n: layout .* optimistic
+    CHECK release_views PASS 9 views equal the release record
+    RELEASE PASS build/mdet3/handoff
+
+The lock check was applicable and passed. Every figure of sign-off's
+report equals that of ``release-1.1`` except the bench's simulation time,
+and the synthesis netlist and the final DEF are byte for byte those of
+``release-1.1``. The committed pictures were drawn again unchanged.
+
+The shift models were first checked in the working checkout on the layout
+of ``signoff-mdet3-2``, with its parasitics (run ``handoff-shift-1``,
+commit be0b6ec), with the figures above. There the functional slow model
+was refused in place of the shift one, 620.2 ps optimistic at the setup of
+``rst_n`` and 358.8 ps at ``hresetn``, which ``test_mode`` takes past their
+synchronizers. A probe that required ``ahb_hburst`` to be timed, which
+shift mode leaves untimed on both sides, failed the check at that port,
+and so did one that named ``scan_en``, which has no port delay. A slow
+shift model written from the kit's own sequential libraries equalled,
+byte for byte, one written from copies without the clock gate condition.
+
+The table below gives the checksums of the views of release 1.2
+(``build/mdet3/handoff/SHA256SUMS``). The nine views of release 1.1 equal
+the checksums of section 5, the SPEF without its ``*DATE`` line.
+
+======================== ================================================================
+View                     sha256
+======================== ================================================================
+``mdet3.gds``            76856e10684209228951d7f20585750e00255ea83afabf2ff3e7161dd3b9dd85
+``mdet3.lef``            faa3c04a5d43e08fa538b92568c8c0da20300541745ddcc66e2f3c14790e134a
+``mdet3.v``              6c6785ae329992bdbfbf6f3de98f6ab7d23c912f5b4e0125527d31779f70b48a
+``mdet3_func.sdc``       a27b31b3d1f55fd1b5c1db428e7ce1c2ce3057b111d8ee0ae7a7b70720449942
+``mdet3_shift.sdc``      f29d0fb2187fb21b062fb3eb99bcd857a14fc21b6ad065ed55e23341cb2b560e
+``mdet3_SS.lib``         47839df51464cebcd8b5be1a1652860193b14230eb3153bb67f31418ec140415
+``mdet3_FF.lib``         6915dc688009ca56e49d3a899ef5a40b823d3eb86f1aa34aca45fbe22c4fb524
+``mdet3_shift_SS.lib``   17ed351fb25a7cf33483bc2ce37264c31439cb3e198233409bf722de14e9cd58
+``mdet3_shift_FF.lib``   1f0d4bf77f5437696f46fcd9299c37e0df78130c85ded150d26720227b50d82e
+``mdet3_rcmax.spef``     8840a1b0df21c378b5079801565b9d5e3f2970b31b2a4a3552d2bbb1b4d0277d
+``mdet3_rcmin.spef``     8840a1b0df21c378b5079801565b9d5e3f2970b31b2a4a3552d2bbb1b4d0277d
+======================== ================================================================
+
+The SPEF of release 1.2 carries the date of commit 33ef040. Without that
+line its checksum is that of section 5.
+
+======================== ================================================================
+View, no date            sha256
+======================== ================================================================
+``mdet3_rcmax.spef``     8168941250e460c7949d5445c12394951fcab29558f4e4828d0c5d0a9a16b241
+``mdet3_rcmin.spef``     8168941250e460c7949d5445c12394951fcab29558f4e4828d0c5d0a9a16b241
+======================== ================================================================
+
+Release 1.0's views are unchanged by release 1.2: ``make
+check-release-views`` matched all nine in the working checkout once the
+hand-off script had gained the shift models, and CI runs it on every
+landing.

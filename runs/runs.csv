@@ -53,3 +53,4 @@ drc-mdet3,2026-12-26,3,drc seeds 1 to 14 on the release layout (504 of 651 windo
 handoff-shift-1,2026-12-26,3,shift-mode models of the release 1.1 layout checked against flat shift timing at SS and FF (pass; functional model refused),149006,37130,25066,,,,,,release.rst
 simulator-1,2026-12-26,3,unit benches residual check and scan shift under Verilator and the team's simulator (same verdicts),,,,,,,,,simulator.rst
 gates-1,2026-12-26,3,vector R column and pop queue properties in the lane bench and 12 bench runs at both levels and proved on one lane (pass; faults refused),,,,,,,,,mutant_mdet3.rst
+release-1.2,2026-12-26,3,make release BLOCK=mdet3 from a clean checkout of 33ef040 with the lock (RELEASE PASS; eleven views),149006,37130,25066,47.4,0.0,8.4,0,0,release.rst

@@ -19,5 +19,5 @@ SETTINGS_BASE := flow/mdet/settings.tcl
 # machine's 47 GB, so no more are started.
 SIGNOFF_JOBS := 3
 
-# Section of the release record that holds the views of release 1.1
-BASE_RELEASE := 5
+# Section of the release record that holds the views of release 1.2
+BASE_RELEASE := 6

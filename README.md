@@ -7,7 +7,7 @@ reference model in `model/`. It is built as a flat ASAP7 hard macro with a
 983.04 MHz core clock, a 400 MHz AHB-Lite register clock and two 64x256
 SRAMs in each detector lane.
 
-The released block is `mdet3`, release 1.1: three lanes, the
+The released block is `mdet3`, release 1.2: three lanes, the
 specification's planned count, and six SRAMs. It accepts one vector every
 32 cycles (30.72 M vectors/s), so the three instances of a carrier accept
 92.2 M vectors/s. The two-lane `mdet` stays available as release 1.0.
@@ -22,36 +22,39 @@ and of the [routed layout](doc/images/mdet3_layout.png) are drawn at
 runs. The integration notes are in `doc/integration.rst` (section 10 for
 `mdet3`).
 
-## mdet3, release 1.1
+## mdet3, release 1.2
 
-Release 1.1 is the block as built and signed off by run `release-1.1`:
-`make release BLOCK=mdet3` from a clean checkout of commit 6a75cd0, with an
-empty `HOME` and no build folder. It rebuilt every stage, gave
-`SIGNOFF PASS mdet3` with the release bars, the die area goal included,
-passed every one of the project's own checks and the hand-off checks with
-their faults, and built the nine views whose checksums stand in
-`runs/release.rst`. Its layout is byte for byte that of run
-`signoff-mdet3-2`. The table gives each target of the specification
-against the measured result, with the run that measured it
-(`runs/runs.csv`) and its commit.
+Release 1.2 is the block as built and signed off by run `release-1.2`:
+`make release BLOCK=mdet3` from a clean checkout of commit 33ef040, with an
+empty `HOME`, no build folder and the locked limits beside it. It rebuilt
+every stage, gave `SIGNOFF PASS mdet3` with the release bars, the lock and
+the die area goal included, passed every one of the project's own checks
+and the hand-off checks with their faults, and built the eleven views
+whose checksums stand in `runs/release.rst`. Its layout is byte for byte
+that of release 1.1 (run `release-1.1`, commit 6a75cd0), whose nine views
+it rebuilt to their checksums. It adds timing models of the scan shift
+mode. The RTL, the floorplan and every script up to the final layout are
+those of release 1.1.
+The table gives each target of the specification against the measured
+result, with the run that measured it (`runs/runs.csv`) and its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Function | bit-exact with the model | 12 of 12 bench runs pass, also on the synthesised and final netlists (24 of 24) | `release-1.1` (bench, gatesim), 6a75cd0 |
-| Vector interval | 96 / LANES = 32 cycles, 30.7 M vectors/s | 32.00 cycles, 30.72 M vectors/s; batches of 1, 4, 6 and 12 take 108, 34, 32 and 32 cycles a vector | `release-1.1` (goals, bench), 6a75cd0 |
-| Lanes and size | 3 lanes planned, about 50,000 cells | 3 lanes; 133,550 cells (133,814 at synthesis), 2.7 times the estimate (see below) | `release-1.1` (size), 6a75cd0 |
-| Mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 mutants caught; lines 99.87%, branches 99.74% | `release-1.1`, 6a75cd0 |
-| Setup, SS, routed | >= 0 at 983.04 MHz | +47.4 ps (func), +4,737.9 ps (shift) | `release-1.1` (slack), 6a75cd0 |
-| Hold, SS and FF, routed | >= 0 | SS +23.5 ps, FF +8.4 ps (both modes) | `release-1.1` (slack), 6a75cd0 |
-| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +144.9, lane 1 +144.6, lane 2 +150.2 ps; hold SS +60.6, +60.7, +57.7 ps; hold FF +24.9, +25.2, +23.3 ps | `release-1.1` (own check), 6a75cd0 |
-| Outline | about 1.5:1, long edge west, 53%; die 63,860 to 63,960 um2 | core 202.770 x 304.290 um, die 207.090 x 308.610 um (63,910.0 um2), 52.99% after the scan swap, 55.76% routed | `release-1.1` (goals, own check), 6a75cd0 |
-| SLVT share | at most 25% | 5.05% | `release-1.1` (own check), 6a75cd0 |
-| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.38% (9.69 mV), VSS 1.22% (8.56 mV) | `release-1.1` (ir), 6a75cd0 |
-| Power, TT, workload | reported | 84.5 mW | `release-1.1` (power), 6a75cd0 |
-| Clock skew, clock-pin slew | sign-off bars | 46.3 ps, 54.0 ps at TT; registers of `clk` within 48.7 ps nominal | `release-1.1` (clocks), 6a75cd0; `clock-spread-mdet3`, 508dfa0 |
-| Routing, LVS, crossings, equivalence | clean | passed; the final netlist proved equal to the RTL | `release-1.1`, 6a75cd0 |
-| DRC | no marker beyond a stock block's | 0 judged markers in every run; 504 of the 651 windows checked over fifteen draws | `release-1.1`, 6a75cd0; `drc-mdet3` |
-| Hand-off views | built, checked against the layout | models at most 1.5 ps optimistic and 14.3 ps pessimistic at SS and FF; abstract and constraints checked | `release-1.1`, 6a75cd0 |
+| Function | bit-exact with the model | 12 of 12 bench runs pass, also on the synthesised and final netlists (24 of 24) | `release-1.2` (bench, gatesim), 33ef040 |
+| Vector interval | 96 / LANES = 32 cycles, 30.7 M vectors/s | 32.00 cycles, 30.72 M vectors/s; batches of 1, 4, 6 and 12 take 108, 34, 32 and 32 cycles a vector | `release-1.2` (goals, bench), 33ef040 |
+| Lanes and size | 3 lanes planned, about 50,000 cells | 3 lanes; 133,552 cells without buffers and ties, 133,808 in all in the synthesis netlist, 2.7 times the estimate (see below) | `release-1.2` (size), 33ef040 |
+| Mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 mutants caught; lines 99.87%, branches 99.74% | `release-1.2`, 33ef040 |
+| Setup, SS, routed | >= 0 at 983.04 MHz | +47.4 ps (func), +4,737.9 ps (shift) | `release-1.2` (slack), 33ef040 |
+| Hold, SS and FF, routed | >= 0 | SS +23.5 ps, FF +8.4 ps (both modes) | `release-1.2` (slack), 33ef040 |
+| Sorter loop, routed, no exception | >= 0 | setup SS lane 0 +144.9, lane 1 +144.6, lane 2 +150.2 ps; hold SS +60.6, +60.7, +57.7 ps; hold FF +24.9, +25.2, +23.3 ps | `release-1.2` (own check), 33ef040 |
+| Outline | about 1.5:1, long edge west, 53%; die 63,860 to 63,960 um2 | core 202.770 x 304.290 um, die 207.090 x 308.610 um (63,910.0 um2), 52.99% after the scan swap, 55.76% routed | `release-1.2` (goals, own check), 33ef040 |
+| SLVT share | at most 25% | 5.05% | `release-1.2` (own check), 33ef040 |
+| Static IR drop | 3% a rail, 3 mW an SRAM | VDD 1.38% (9.69 mV), VSS 1.22% (8.56 mV) | `release-1.2` (ir), 33ef040 |
+| Power, TT, workload | reported | 84.5 mW | `release-1.2` (power), 33ef040 |
+| Clock skew, clock-pin slew | sign-off bars | 46.3 ps, 54.0 ps at TT; registers of `clk` within 48.7 ps nominal | `release-1.2` (clocks), 33ef040; `clock-spread-mdet3`, 508dfa0 |
+| Routing, LVS, crossings, equivalence | clean | passed; the final netlist proved equal to the RTL | `release-1.2`, 33ef040 |
+| DRC | no marker beyond a stock block's | 0 judged markers in every run; 504 of the 651 windows checked over fifteen draws | `release-1.2`, 33ef040; `drc-mdet3` |
+| Hand-off views | built, checked against the layout | functional and shift models at most 1.5 ps optimistic and 14.3 ps pessimistic at SS and FF; abstract and constraints checked; release 1.1's nine views rebuilt to their checksums | `release-1.2`, 33ef040 |
 
 Open or weak at `mdet3`:
 
@@ -61,7 +64,7 @@ Open or weak at `mdet3`:
   147 windows never drawn lie mostly over the SRAMs (80) and along the east
   edge (34); no other check stands in for them (run record on DRC window
   coverage, section 4).
-- Size: 133,550 cells against the specification's estimate of about
+- Size: 133,552 cells against the specification's estimate of about
   50,000. The enumerator's parent sets hold 6,480 flops a lane, so even two
   lanes (`mdet`, 92,587 cells) are 1.85 times the estimate. The planned
   lane count was kept, since the estimate is not a target; the size is
@@ -77,10 +80,11 @@ Open or weak at `mdet3`:
   runs at both levels and in the lane bench (`make check-gated-reads`,
   `make unit`) and proved on one lane by PDR (`make
   check-gated-reads-proof`), each refusing its fault.
-- Timing models: the Liberty views cover the functional mode only, at SS
-  and FF; `scan_en` and `test_mode` have no arcs, and there is no shift-mode
-  or TT model. The kit has one set of RC rules, so the rcmax and rcmin
-  SPEF files are equal and both models use the same extraction.
+- Timing models: the Liberty views cover the functional and the scan
+  shift mode, at SS and FF. Each holds `scan_en` and `test_mode` constant
+  as its mode does, so neither has arcs for them, and there is no TT
+  model. The kit has one set of RC rules, so the rcmax and rcmin SPEF
+  files are equal and every model uses the same extraction.
 - Paths at the SRAMs, their power and the drop rest on the SRAM's typical
   view and are estimates.
 
