@@ -125,7 +125,8 @@ Open or weak at `mdet`:
   inversion as `mdet3`'s survivor would survive here too.
 - Throughput: one carrier's three instances accept 61.4 M vectors/s,
   against 92.2 M with `mdet3`.
-- Timing models: functional mode only, one RC corner, as for `mdet3`.
+- Timing models: functional mode only, one RC corner. Release 1.0 keeps
+  its nine views, so `mdet` has no shift-mode models.
 
 ## Using the repository
 
@@ -134,19 +135,21 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the unit benches, the residual and other gated register
-properties over the bench runs and by proof with their faults, and beside
-them the flow through placement of
-each level, the equivalence proof of each placed netlist against the RTL,
-`signoff run --early` on each placed DEF, the floorplan check with its
-faults, and `make check-release-views` (`scripts/ci.sh`). Every target
-takes the level as `BLOCK=mdet` (the default) or `BLOCK=mdet3`. `make signoff` rebuilds every stage from a clean
-checkout and runs the whole sign-off with the project's own checks.
+levels, the unit benches, the residual and other gated register properties
+over the bench runs and by proof with their faults, and beside them the
+flow through placement of each level, the equivalence proof of each placed
+netlist against the RTL, `signoff run --early` on each placed DEF, the
+floorplan check with its faults, and `make check-release-views`
+(`scripts/ci.sh`). Every target takes the level as `BLOCK=mdet` (the
+default) or `BLOCK=mdet3`. `make signoff` rebuilds every stage from a
+clean checkout and runs the whole sign-off with the project's own checks.
 `make release` does the same with the release bars, then checks the
 hand-off views (`make check-model`, `check-final`, `check-sdc` and their
-faults) and lists their checksums. `make handoff` builds the views alone
-into `build/BLOCK/handoff/`, `make pictures` draws the layout pictures and
-`make clock-spread` reports the clock arrival spread of the final layout.
+faults), lists their checksums and compares the views of the level's last
+release with the release record (`runs/release.rst`). `make handoff`
+builds the views alone into `build/BLOCK/handoff/`, `make pictures` draws
+the layout pictures and `make clock-spread` reports the clock arrival
+spread of the final layout.
 
 The project needs the `signoff` command, which is the sign-off of record;
 only its SIGNOFF PASS signs the block off. Synthesis, place and route,
