@@ -79,7 +79,10 @@ Open or weak at `mdet3`:
   same way. Those registers have the same property, checked over all bench
   runs at both levels and in the lane bench (`make check-gated-reads`,
   `make unit`) and proved on one lane by PDR (`make
-  check-gated-reads-proof`), each refusing its fault.
+  check-gated-reads-proof`), each refusing its fault (run `gates-1`,
+  commit 33ef040). The proofs cover one lane and say nothing of `scan_en`
+  high, and each check names its readers by hand, so a reader added to the
+  RTL is unchecked until its check lists it (mutant record, section 8).
 - Timing models: the Liberty views cover the functional and the scan
   shift mode, at SS and FF. Each holds `scan_en` and `test_mode` constant
   as its mode does, so neither has arcs for them, and there is no TT
