@@ -43,10 +43,17 @@ module mdet_tb;
   localparam int     MAX_ERRORS          = 40;
   localparam longint STALL_LIMIT         = 6000;
   localparam longint STEP_LIMIT          = 80000;
+  localparam longint SIZES_STEP_LIMIT    = 500000;
 
   // Both batch slots are empty after a core reset, so a header offered while
   // one batch is in flight must not wait for it to finish (about 200 cycles).
   localparam int     SLOT_WAIT_LIMIT     = 24;
+
+  // The sizes run measures each stretch of equal batches over a window of
+  // SIZES_WINDOW gaps between batches, after SIZES_WARM gaps of warm-up.
+  localparam int     SIZES_WARM          = 24;
+  localparam int     SIZES_WINDOW        = 200;
+  localparam int     SIZES_BATCHES       = SIZES_WARM + SIZES_WINDOW + 1;
 
   // the snapshot age limit of 24 hclk cycles, plus one for the edge at which the bench samples
   localparam int     SNAPSHOT_AGE        = 25;
@@ -315,7 +322,8 @@ module mdet_tb;
   longint       last_progress_step;
   longint       output_step [$];
   real          output_time [$];
-  longint       segment_last_accept [0:4][0:15];
+  longint       segment_last_accept [0:6][0:SIZES_BATCHES-1];
+  longint       step_limit;
   int           header_phase_seen;
 
   // bench framing and core counters
@@ -843,7 +851,7 @@ module mdet_tb;
     item.accept_step  = clock_step;
     pending.push_back(item);
     vectors_accepted++;
-    if (entry.segment > 0 && entry.batch < 16)
+    if (entry.segment > 0 && entry.batch < SIZES_BATCHES)
       segment_last_accept[entry.segment][entry.batch] = clock_step;
   endfunction
 
@@ -1095,8 +1103,8 @@ module mdet_tb;
                                pending.size()));
         finish_run();
       end
-      if (clock_step > STEP_LIMIT) begin
-        report_error($sformatf("run longer than %0d clk cycles", STEP_LIMIT));
+      if (clock_step > step_limit) begin
+        report_error($sformatf("run longer than %0d clk cycles", step_limit));
         finish_run();
       end
 
@@ -1693,20 +1701,63 @@ module mdet_tb;
       report_error($sformatf("steady output interval is %0.2f cycles, above 96 / %0d", interval, lanes));
   endtask
 
+  // Mean interval over the steady state of one stretch. The gaps between
+  // the last vectors of successive batches must repeat with some period
+  // throughout the window, and the mean is taken over the window's whole
+  // periods. Returns -1 when no period of at most a quarter of the window
+  // repeats.
+  function automatic real stretch_interval(int stretch, int size, output int period);
+    longint gaps [1:SIZES_BATCHES-1];
+    int     first;
+    int     whole;
+    bit     repeats;
+    for (int k = 1; k < SIZES_BATCHES; k++)
+      gaps[k] = segment_last_accept[stretch][k] - segment_last_accept[stretch][k - 1];
+    first = SIZES_WARM + 1;
+    for (int p = 1; p <= SIZES_WINDOW / 4; p++) begin
+      repeats = 1;
+      for (int k = first; k + p < SIZES_BATCHES && repeats; k++)
+        if (gaps[k] != gaps[k + p])
+          repeats = 0;
+      if (repeats) begin
+        period = p;
+        whole  = (SIZES_WINDOW / p) * p;
+        return cycles_per_vector(segment_last_accept[stretch][SIZES_BATCHES - 1 - whole],
+                                 segment_last_accept[stretch][SIZES_BATCHES - 1], size * whole);
+      end
+    end
+    period = 0;
+    return -1.0;
+  endfunction
+
   task automatic test_sizes();
-    int  sizes [0:3];
-    int  repeats [0:3];
-    int  phases [0:11];
-    int  swap;
-    int  held;
-    int  headers;
-    int  found;
-    int  chosen;
-    real interval;
-    real stated;
+    int    sizes [0:3];
+    int    stretch_size [1:6];
+    int    history_size [1:6];
+    int    history_count [1:6];
+    int    phases [0:11];
+    int    swap;
+    int    held;
+    int    headers;
+    int    found;
+    int    chosen;
+    int    period;
+    real   interval;
+    real   longest;
+    real   stated;
+    string history;
     load_case("sizes", 0);
-    sizes   = '{1, 4, 6, 12};
-    repeats = '{10, 8, 6, 4};
+    sizes = '{1, 4, 6, 12};
+
+    // Stretches of equal batches back to back, each from an idle block at
+    // turn phase 0 after a history of other batches, so that every random
+    // start reaches the same steady states. At three lanes the steady state
+    // of batches of 4 depends on that history and on the phase: after these
+    // batches of 12 it is the slowest that the run has found.
+    stretch_size  = '{1, 4, 4, 4, 6, 12};
+    history_size  = '{0, 0, 1, 12, 0, 0};
+    history_count = '{0, 0, 10, 10, 0, 0};
+    step_limit    = SIZES_STEP_LIMIT;
 
     // two passes, each header offered at a chosen phase of the lane turn
     headers = 0;
@@ -1729,26 +1780,31 @@ module mdet_tb;
       end
     end
 
-    // back-to-back batches of one size, taking the case's batches of that size in turn
-    for (int s = 0; s < 4; s++) begin
-      for (int k = 0; k < repeats[s]; k++) begin
-        found  = 0;
-        chosen = -1;
-        for (int b = 0; b < batch_first_line.size(); b++)
-          if (batch_size[b] == sizes[s])
-            found++;
-        for (int b = 0, seen = 0; b < batch_first_line.size() && found > 0; b++) begin
-          if (batch_size[b] == sizes[s]) begin
-            if (seen == k % found)
-              chosen = b;
-            seen++;
+    // the stretches, each taking the case's batches of its sizes in turn
+    for (int s = 1; s <= 6; s++) begin
+      schedule_add(OP_DRAIN, 0, 0, 0);
+      schedule_add(OP_PHASE, 0, 0, 0);
+      for (int part = 0; part < 2; part++) begin
+        for (int k = 0; k < (part == 0 ? history_count[s] : SIZES_BATCHES); k++) begin
+          found  = 0;
+          chosen = -1;
+          for (int b = 0; b < batch_first_line.size(); b++)
+            if (batch_size[b] == (part == 0 ? history_size[s] : stretch_size[s]))
+              found++;
+          for (int b = 0, seen = 0; b < batch_first_line.size() && found > 0; b++) begin
+            if (batch_size[b] == (part == 0 ? history_size[s] : stretch_size[s])) begin
+              if (seen == k % found)
+                chosen = b;
+              seen++;
+            end
           end
+          if (chosen < 0) begin
+            report_error($sformatf("sizes case has no batch of %0d",
+                                   part == 0 ? history_size[s] : stretch_size[s]));
+            return;
+          end
+          schedule_add_batch(chosen, part == 0 ? 0 : s, k);
         end
-        if (chosen < 0) begin
-          report_error($sformatf("sizes case has no batch of %0d", sizes[s]));
-          return;
-        end
-        schedule_add_batch(chosen, s + 1, k);
       end
     end
 
@@ -1758,26 +1814,39 @@ module mdet_tb;
     check_counters_quiet();
     if (header_phase_seen != 'hFFF)
       report_error($sformatf("headers offered at turn phases %03h, not all twelve", header_phase_seen));
-    // Gaps between batches repeat in pairs at two lanes and, for batches
-    // of 4, in threes at three lanes. The windows of 8, 6, 4 and 2 gaps span
-    // whole patterns, so the mean is the steady one.
-    for (int s = 0; s < 4; s++) begin
-      interval = cycles_per_vector(segment_last_accept[s + 1][1], segment_last_accept[s + 1][repeats[s] - 1],
-                                   sizes[s] * (repeats[s] - 2));
-      $display("FIGURE interval_size%0d %0.2f", sizes[s], interval);
-      for (int k = 1; k < repeats[s]; k++)
-        $display("batch of %0d: last vector accepted %0d cycles after the previous batch's", sizes[s],
-                 segment_last_accept[s + 1][k] - segment_last_accept[s + 1][k - 1]);
+
+    // each size's figure is its slowest steady state over the stretches
+    for (int i = 0; i < 4; i++) begin
+      longest = -1.0;
+      for (int s = 1; s <= 6; s++) begin
+        if (stretch_size[s] != sizes[i])
+          continue;
+        interval = stretch_interval(s, sizes[i], period);
+        history  = history_count[s] == 0 ? "idle"
+                 : $sformatf("%0d batches of %0d", history_count[s], history_size[s]);
+        if (interval < 0.0) begin
+          report_error($sformatf("batches of %0d after %s: the gaps between batches do not repeat in the window",
+                                 sizes[i], history));
+          continue;
+        end
+        $display("batches of %0d after %s: %0.3f cycles a vector, gaps repeat every %0d batches",
+                 sizes[i], history, interval, period);
+        if (interval > longest)
+          longest = interval;
+      end
+      if (longest < 0.0)
+        continue;
+      $display("FIGURE interval_size%0d %0.2f", sizes[i], longest);
       if (!params_known) begin
         report_error("PARAMS was not read, so the stated interval is unknown");
         continue;
       end
-      stated = stated_interval(s);
+      stated = stated_interval(i);
       if (stated < 0.0)
-        report_error($sformatf("no interval is stated for batches of %0d at %0d lanes", sizes[s], lanes));
-      else if (interval < stated - 0.005 || interval > stated + 0.005)
-        report_error($sformatf("batches of %0d back to back take %0.2f cycles a vector, %0.0f stated at %0d lanes",
-                               sizes[s], interval, stated, lanes));
+        report_error($sformatf("no interval is stated for batches of %0d at %0d lanes", sizes[i], lanes));
+      else if (longest < stated - 0.005 || longest > stated + 0.005)
+        report_error($sformatf("batches of %0d back to back take up to %0.3f cycles a vector, %0.0f stated at %0d lanes",
+                               sizes[i], longest, stated, lanes));
     end
   endtask
 
@@ -2382,8 +2451,9 @@ module mdet_tb;
     for (int which = 0; which < 4; which++)
       counter_set(which, 0, 0.0);
     config_set(USE_DEFAULT);
-    for (int s = 0; s < 5; s++)
-      for (int b = 0; b < 16; b++)
+    step_limit = STEP_LIMIT;
+    for (int s = 0; s < 7; s++)
+      for (int b = 0; b < SIZES_BATCHES; b++)
         segment_last_accept[s][b] = 0;
 
     // options
