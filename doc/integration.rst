@@ -155,10 +155,12 @@ way and have no hold check.
 
 Both resets are active low and are synchronized inside the macro, so they
 may be driven asynchronously, and both clocks must run whenever either
-reset is asserted or released. The core enters and leaves reset two ``clk``
-cycles after ``rst_n`` falls and rises. With ``test_mode`` high both resets
-bypass their synchronizers and a reset of one cycle clears its domain. The table below gives the minimum length and
-what each reset does alone.
+reset is asserted or released. Either clock may stop while no reset
+changes, except ``hclk`` in the 60 ``clk`` cycles after a core reset ends.
+The core enters and leaves reset two ``clk`` cycles after ``rst_n`` falls
+and rises. With ``test_mode`` high both resets bypass their synchronizers
+and a reset of one cycle clears its domain. The table below gives the
+minimum length and what each reset does alone.
 
 =========== ===================================== ===================================================
 Reset       Minimum low time                      Effect

@@ -264,9 +264,10 @@ Header                       Outcome
 ============================ ===============================================
 
 A header is accepted only while one of the two batch slots is free, a vector
-only while a lane slot and an output-buffer entry are free. R beats are
-always accepted. A batch slot is free again when every vector of its batch
-has been accepted and has finished its level-0 turn.
+only while a lane slot and an output-buffer entry are free. R beats, and
+the beats dropped after a header with ``mod`` 3, are always accepted. A
+batch slot is free again when every vector of its batch has been accepted
+and has finished its level-0 turn.
 
 A core reset ends the source's current batch. The first beat accepted after
 a core reset is taken as a header, so the source must restart with a
@@ -279,7 +280,9 @@ the block then detects at most the next illegal count.
 Output beats leave in the order in which their vectors were accepted,
 whichever lane finishes first. Each accepted vector reserves its
 output-buffer entry at acceptance, so the buffer never overflows while
-``out_ready`` is low. The buffer has ``2 * LANES + 2`` entries.
+``out_ready`` is low. The buffer has ``2 * LANES + 2`` entries. An entry is
+free again when its beat moves to the output register, so up to
+``2 * LANES + 3`` vectors can be accepted and not yet delivered.
 
 With ``out_ready`` held high and batches of 12 vectors offered back to
 back, one vector is accepted every ``96 / LANES`` cycles. At 983.04 MHz
@@ -337,9 +340,11 @@ wait state and an OKAY response, except:
 core and read through a snapshot, which the register block refreshes
 continuously, at most 24 ``hclk`` cycles old. ``LLR_CFG`` is copied to the
 core by the same exchange. ``CFG_SYNCED`` is 1 when an exchange that
-started after the last write of ``LLR_CFG`` (or after the last reset of
-either clock) has completed, so the core then uses the value that
-``LLR_CFG`` shows. A write and a snapshot never meet on one register, since
+started after the last write of ``LLR_CFG`` (or after the last fabric
+reset) has completed, so the core then uses the value that ``LLR_CFG``
+shows. With both clocks running and neither side in reset, the core takes a
+written ``LLR_CFG``, and ``CFG_SYNCED`` is 1, at most 24 ``hclk`` cycles
+after the write. A write and a snapshot never meet on one register, since
 the snapshot registers are read-only.
 
 10 Reset
@@ -352,9 +357,7 @@ the snapshot registers are read-only.
 enters reset two ``clk`` cycles after ``rst_n`` falls and leaves it two
 cycles after ``rst_n`` rises. ``rst_n`` must stay low for at least 4
 ``clk`` cycles and at least 4 ``hclk`` cycles (10 ns), with both clocks
-running. The second bound lets the register block finish reading a
-snapshot that the core loaded just before the reset, before the core loads
-the next one. A core reset alone:
+running. A core reset alone:
 
 - drops ``in_ready`` and ``out_valid`` while the core is in reset;
 - empties the lanes, the output buffer and both batch slots, so every
@@ -378,8 +381,10 @@ register block leaves reset two ``hclk`` cycles after ``hresetn`` rises.
 ``hresetn`` must stay low for at least 4 ``hclk`` cycles, with ``hclk``
 running. A fabric reset alone returns every register to its reset value and
 restarts the exchange. The core keeps detecting, and switches to the reset
-value of ``LLR_CFG`` at the end of the next exchange. ``ahb_hreadyout`` is
-high while ``hresetn`` is low. An access whose address phase falls in the
+value of ``LLR_CFG`` at the end of the next exchange. The register block
+enters reset two ``hclk`` cycles after ``hresetn`` falls, and a response
+under way at the fall goes on until then. ``ahb_hreadyout`` is high while
+the register block is in reset. An access whose address phase falls in the
 two cycles after ``hresetn`` rises gets wait states until the register block
 leaves reset, and then completes.
 
@@ -389,9 +394,11 @@ leaves reset, and then completes.
 Both resets together, in any order or overlap, give the state of both
 resets alone. The exchange carries data only while its request is held, and
 the registers that hold the exchanged configuration and snapshot have no
-reset, so a reset of either side at any cycle of an exchange leaves the
-other side with a complete old or new value, never a mixture. The exchange
-needs both clocks running.
+reset, so a reset of either side at any cycle of an exchange, whatever the
+length of the reset, leaves the other side with a complete old or new value,
+never a mixture. Either clock may stop while no reset changes, except
+``hclk`` in the 60 ``clk`` cycles after a core reset ends. The exchange
+waits while a clock is stopped.
 
 10.4 Test mode
 --------------
@@ -401,7 +408,8 @@ directly and the synchronizers are bypassed: the core is in reset exactly in
 the cycles in which ``rst_n`` is low, so ``in_ready`` and ``out_valid`` are
 low in those cycles and ``in_ready`` is high in the first cycle after
 ``rst_n`` rises, and the register block is in reset exactly while
-``hresetn`` is low, with no wait states after it. The minimum lengths of
+``hresetn`` is low, from the first ``hclk`` edge at which it is low, with no
+wait states after it. The minimum lengths of
 sections 10.1 and 10.2 do not apply in test mode, where a reset of one
 cycle clears its domain. ``scan_en`` high shifts every chain. The last
 chain (``CHAINS - 1``) is clocked by ``hclk`` and the others by ``clk``.
