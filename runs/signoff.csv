@@ -25,7 +25,7 @@ mdet,wire_length_um,708160
 mdet3,bench_cycles_per_vector,32
 mdet3,bench_interval_size1,108
 mdet3,bench_interval_size12,32
-mdet3,bench_interval_size4,34
+mdet3,bench_interval_size4,35
 mdet3,bench_interval_size6,32
 mdet3,bench_lanes,3
 mdet3,bench_steady_from_ns,1092.5

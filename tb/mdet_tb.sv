@@ -1648,12 +1648,13 @@ module mdet_tb;
     return 96.0 / real'(lanes) + 0.001;
   endfunction
 
-  // cycles a vector for batches of 1, 4, 6 and 12 back to back, interface specification section 8
+  // cycles a vector for batches of 1, 4, 6 and 12 back to back, the slowest
+  // steady state, interface specification section 8
   function automatic real stated_interval(int size_index);
     real two_lanes [0:3];
     real three_lanes [0:3];
     two_lanes   = '{108.0, 48.0, 48.0, 48.0};
-    three_lanes = '{108.0, 34.0, 32.0, 32.0};
+    three_lanes = '{108.0, 35.0, 32.0, 32.0};
     case (lanes)
       2:       return two_lanes[size_index];
       3:       return three_lanes[size_index];
