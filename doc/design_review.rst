@@ -163,9 +163,10 @@ DR-28  The top hard-codes four scan ports, so       minor    A chain-count param
        flops, or chains 4 and 5 are left                     constraints put chains 0 to 4 on ``clk``     checks in both modes
        unconstrained                                         and chain 5 on ``hclk``
 DR-29  The estimate of 32n + 166 cycles a batch     minor    The specification states the interval of     bench run ``sizes`` at ``mdet3`` (run
-       slot is held gives 99 cycles for one                  each batch size at three lanes as the        ``bench-mdet3``), which holds each size
-       vector, where ``mdet`` measured 108                   ``sizes`` run measured it: 108, 34, 32 and   to the stated figure
-                                                             32 cycles for 1, 4, 6 and 12 vectors
+       slot is held gives 99 cycles for one                  each batch size at three lanes as the        ``signoff-mdet3-3``), which holds each
+       vector, where ``mdet`` measured 108                   ``sizes`` run measures its slowest steady    size's slowest steady state to the
+                                                             state: 108, 35, 32 and 32 cycles for 1, 4,   stated figure
+                                                             6 and 12 vectors
 DR-30  The plan cited ``mdet``'s size limit for a   minor    ``mdet3``'s own limits take up to 150,000    sign-off's size check at ``mdet3``
        level without limits of its own                       cells against 133,814 at synthesis
 ====== ============================================ ======== ============================================ ==========================================

@@ -467,10 +467,11 @@ Static drop, VSS       8.56 mV, 1.22%
 ---------------
 
 One instance accepts a vector every 32 ``clk`` cycles for batches of 6 to
-12 vectors, which is 30.72 M vectors/s at 983.04 MHz, and takes 108, 34,
-32 and 32 cycles a vector for batches of 1, 4, 6 and 12 (run
-``release-1.1``, bench run ``sizes``). The three instances of one carrier
-therefore accept 92.2 M vectors/s, and the six of the modem 184.3 M.
+12 vectors, which is 30.72 M vectors/s at 983.04 MHz. Batches of 1 take
+108 cycles a vector, and batches of 4 take up to 35 in the steady state,
+depending on the batches before them (run ``signoff-mdet3-3``, bench run
+``sizes``). The three instances of one carrier therefore accept 92.2 M
+vectors/s, and the six of the modem 184.3 M.
 
 10.8 Estimates and what was not run
 -----------------------------------

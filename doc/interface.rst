@@ -293,16 +293,26 @@ to cover that time with its own vectors is accepted at a longer interval
 than ``96 / LANES``.
 
 The table below gives the mean interval in cycles between accepted vectors
-for batches of one size offered back to back. The testbench run ``sizes``
-measured them, at ``mdet`` in sign-off run ``signoff-7`` and at ``mdet3`` in
-run ``bench-mdet3``. The run requires each figure of its level to within
-0.005 cycle, including those above ``96 / LANES``.
+in the steady state, for batches of one size offered back to back with
+``in_valid`` and ``out_ready`` held high. At ``mdet3`` the steady state of
+batches of 4 depends on the batches before them and on the turn phase at
+which they start. It is 34.38 cycles from an idle block or after batches of
+1, and 34.41 or 35.00 after batches of 12, depending on the phase. The table
+gives the slowest that the testbench measures. The other figures were the
+same after every history that was tried.
+
+The testbench run ``sizes`` measures each size after 24 batches of warm-up,
+over the whole periods with which the gaps between batches repeat in the
+next 200 gaps, and takes a size's slowest steady state as its figure. The
+run requires each figure of its level to within 0.005 cycle, including
+those above ``96 / LANES``. The figures were measured in runs
+``bench-mdet-2`` (``mdet``) and ``signoff-mdet3-3`` (``mdet3``).
 
 ========== ========== ==========
 Batch size ``mdet``   ``mdet3``
 ========== ========== ==========
 1          108        108
-4          48         34
+4          48         35
 6          48         32
 12         48         32
 ========== ========== ==========

@@ -72,12 +72,12 @@ Mutants caught, control            0 of 20 (fail)     0 of 20 (fail)
 Line / branch coverage             99.87% / 99.74%    99.87% / 99.74%
 ================================== ================== ==================
 
-At three lanes the gaps between batches of 4 repeat in threes (for
-example 60, 189 and 159 cycles, 408 cycles for 12 vectors), and the window
-of six gaps spans two such patterns, so 34.00 is the steady mean. The
-plan's estimate of about 32n + 184 cycles a slot gives 39 cycles for
-batches of 4, and the measured 108 for one vector matches the estimate's
-216-cycle hold.
+The six gaps of batches of 4 in this run lie in the start-up, where the
+mean passes near 34 cycles, and do not repeat in threes. The steady state
+is 34.38 to 35.00 cycles, depending on the batches before them (run record
+on steady-state intervals). The plan's estimate of about 32n + 184
+cycles a slot gives 39 cycles for batches of 4, and the measured 108 for
+one vector matches the estimate's 216-cycle hold.
 
 4 Mutants
 =========

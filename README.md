@@ -41,7 +41,7 @@ result, with the run that measured it (`runs/runs.csv`) and its commit.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Function | bit-exact with the model | 12 of 12 bench runs pass, also on the synthesised and final netlists (24 of 24) | `release-1.2` (bench, gatesim), 33ef040 |
-| Vector interval | 96 / LANES = 32 cycles, 30.7 M vectors/s | 32.00 cycles, 30.72 M vectors/s; batches of 1, 4, 6 and 12 take 108, 34, 32 and 32 cycles a vector | `release-1.2` (goals, bench), 33ef040 |
+| Vector interval | 96 / LANES = 32 cycles, 30.7 M vectors/s | 32.00 cycles, 30.72 M vectors/s; in the steady state batches of 1, 4, 6 and 12 take 108, up to 35, 32 and 32 cycles a vector | `release-1.2` (goals), 33ef040; `signoff-mdet3-3` (bench), 2a9b721 |
 | Lanes and size | 3 lanes planned, about 50,000 cells | 3 lanes; 133,552 cells without buffers and ties, 133,808 in all in the synthesis netlist, 2.7 times the estimate (see below) | `release-1.2` (size), 33ef040 |
 | Mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 mutants caught; lines 99.87%, branches 99.74% | `release-1.2`, 33ef040 |
 | Setup, SS, routed | >= 0 at 983.04 MHz | +47.4 ps (func), +4,737.9 ps (shift) | `release-1.2` (slack), 33ef040 |
@@ -58,6 +58,13 @@ result, with the run that measured it (`runs/runs.csv`) and its commit.
 
 Open or weak at `mdet3`:
 
+- Short batches: batches of 4 offered back to back take up to 35.00
+  cycles a vector in the steady state, against the lane limit of 32 (run
+  `signoff-mdet3-3`, bench run `sizes`). The two batch slots hold a batch
+  until its last vector's level-0 turn, and the steady state depends on
+  the batches before them (34.38 from idle, up to 35.00 after batches of
+  12). Only the histories in the run record on steady intervals were
+  tried, and no proof bounds the steady state.
 - DRC windows: each sign-off run checks 131 of the die's 651 windows, and
   fifteen draws on the release layout checked 504 (77.4%), all without a
   judged marker. Seed 12 was the first to add fewer than ten windows. The
