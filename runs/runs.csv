@@ -56,3 +56,4 @@ gates-1,2026-12-26,3,vector R column and pop queue properties in the lane bench 
 release-1.2,2026-12-26,3,make release BLOCK=mdet3 from a clean checkout of 33ef040 with the lock (RELEASE PASS; eleven views),149006,37130,25066,47.4,0.0,8.4,0,0,release.rst
 sizes-1,2026-12-26,3,sizes run over steady states at both levels (fails at mdet3 with 34 stated; batches of 4 settle at 34.378 to 35.000),,,,,,,,,steady_intervals.rst
 bench-mdet-2,2026-12-26,2,bench and gatesim with the corrected sizes run (pass),,,,,,,,,steady_intervals.rst
+signoff-mdet3-3,2026-12-26,3,whole sign-off with --record and the corrected sizes run (pass),149006,37130,25066,47.4,0.0,8.4,0,0,steady_intervals.rst

@@ -95,7 +95,28 @@ Batch size ``mdet``   ``mdet``   ``mdet3``  ``mdet3``  Stated
 12         48.00      48.00      32.00      32.00      32
 ========== ========== ========== ========== ========== ==========
 
-5 Not run
+5 Sign-off
+==========
+
+The whole sign-off of ``mdet3`` with the corrected run, on the release
+layout rebuilt byte for byte, passed (run ``signoff-mdet3-3``, commit
+2a9b721, three jobs)::
+
+    PASS  bench        16 of 16 items passed, 5246 s
+    PASS  gatesim      24 of 24 items passed, 7916 s
+    PASS  mutants      2 of 2 items passed, 10197 s
+    SIGNOFF PASS mdet3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals ``release-1.2``'s except ``bench_interval_size4`` (35)
+and the simulation time of the 12 runs, 17.3 s against about 7 s. The
+``sizes`` run takes 80 to 120 s on the synthesis netlist and 740 to 780 s
+on the final netlist, so the whole sign-off took 10,227 s against about
+4,800 s before. At ``mdet`` the bench passed 12 of 12 and gatesim 24 of 24
+in 2,167 s (run ``bench-mdet-2``), with the figures unchanged. A clean
+checkout of 8399ad3 passed CI's 22 steps in 27 min 49 s, beside the
+sign-off.
+
+6 Not run
 =========
 
 - No proof bounds the steady state. A history that was not tried could
@@ -104,3 +125,6 @@ Batch size ``mdet``   ``mdet``   ``mdet3``  ``mdet3``  Stated
   source or a stalled sink give other intervals, which the specification
   does not state.
 - Batches of 2, 3, 5 and 7 to 11 were not measured in the steady state.
+- The whole sign-off of ``mdet`` was not repeated with the corrected run.
+  Its bench and gatesim ran in ``bench-mdet-2``, and CI runs its bench,
+  mutants and coverage.

@@ -34,7 +34,11 @@ whose checksums stand in `runs/release.rst`. Its layout is byte for byte
 that of release 1.1 (run `release-1.1`, commit 6a75cd0), whose nine views
 it rebuilt to their checksums. It adds timing models of the scan shift
 mode. The RTL, the floorplan and every script up to the final layout are
-those of release 1.1.
+those of release 1.1. With the bench's corrected `sizes` run, run
+`signoff-mdet3-3` (commit 2a9b721) signed the same layout off again:
+`SIGNOFF PASS mdet3: 28 passed`, with every figure of `release-1.2` except
+the interval of batches of 4 and the simulation time. The longer `sizes`
+run took that sign-off from 80 minutes to 2 h 50 min at three jobs.
 The table gives each target of the specification against the measured
 result, with the run that measured it (`runs/runs.csv`) and its commit.
 
@@ -110,7 +114,10 @@ is unchanged byte for byte: `make check-release-views` rebuilds `mdet`'s
 views and compares each with the checksums of `runs/release.rst`, and CI
 runs it on every landing (run `release-views-1`). After the derivative's
 shared changes `make signoff` of `mdet` gave `SIGNOFF PASS mdet: 29 passed`
-with its record and own checks (run `signoff-8`).
+with its record and own checks (run `signoff-8`). With the corrected `sizes`
+run the bench passes 12 of 12 at `mdet` and on its synthesised and final
+netlists 24 of 24, with unchanged figures (run `bench-mdet-2`). The whole
+sign-off of `mdet` was not repeated.
 
 | Target | Measured | Run, commit |
 |---|---|---|
