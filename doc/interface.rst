@@ -394,9 +394,10 @@ restarts the exchange. The core keeps detecting, and switches to the reset
 value of ``LLR_CFG`` at the end of the next exchange. The register block
 enters reset two ``hclk`` cycles after ``hresetn`` falls, and a response
 under way at the fall goes on until then. ``ahb_hreadyout`` is high while
-the register block is in reset. An access whose address phase falls in the
-two cycles after ``hresetn`` rises gets wait states until the register block
-leaves reset, and then completes.
+the register block is in reset, except in the wait states of an access held
+as below. An access whose address phase falls in the two cycles after
+``hresetn`` rises gets wait states until the register block leaves reset,
+and then completes.
 
 10.3 Both resets
 ----------------
